@@ -40,7 +40,7 @@ for seed in "${seeds[@]}"; do
     dir=$out/seed$seed
     echo "full: seed $seed, $(tail -1 "$out/pnr$seed.out")"
     grep -q "^rc=0 " "$out/pnr$seed.out" || status=1
-    python3 flow/full_report.py "$dir" > "$dir/summary.txt" 2>&1 || status=1
+    python3 flow/full_report.py --link-phase "$dir" > "$dir/summary.txt" 2>&1 || status=1
     cat "$dir/summary.txt"
     if [ -f "$dir/routed.json" ]; then
         python3 flow/crossings.py --routed "$dir/routed.json" --report "$dir/report.json" --log "$dir/pnr.log" \

@@ -139,3 +139,21 @@ tests-fourstate: $(TESTS_BUILD)/top/fourstate_tb.vvp $(TESTS_BUILD)/top/fourstat
 	  echo "fourstate_tb catches a planted unknown: $$(grep -m1 'FAIL ' $(TESTS_BUILD)/top/fourstate_planted.log | sed 's/^ *//')"; \
 	else echo "fourstate_tb misses a planted unknown on rgmii_tx_ctl"; exit 1; fi
 test: tests-fourstate
+
+# Hold and link phase checks of flow/full_report.py on a small routed design with the clock unit,
+# then on planted copies, each of which must fail
+TESTS_HOLD := $(TESTS_BUILD)/hold-skew
+TESTS_HOLD_RTL := rtl/top/clock_reset.v rtl/top/edge_clock_start.v rtl/top/reset_sync.v rtl/top/sync_bit.v \
+  rtl/link/lane_phy.v rtl/top/tb/link_phase_top.v
+
+$(TESTS_HOLD)/routed.json: $(TESTS_HOLD_RTL) constraints/l1tf.lpf
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_verilog -DSYNTHESIS -Irtl/include $(TESTS_HOLD_RTL); synth_ecp5 -nowidelut -top link_phase_top -json $(@D)/design.json"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/l1tf.lpf --placer static --threads 1 --seed 1 \
+	  --json $(@D)/design.json --write $@ --report $(@D)/report.json --detailed-timing-report -l $(@D)/pnr.log > /dev/null 2>&1 \
+	  || { tail -20 $(@D)/pnr.log; exit 1; }
+
+.PHONY: tests-hold-skew
+tests-hold-skew: $(TESTS_HOLD)/routed.json
+	python3 flow/plant_hold.py $(TESTS_HOLD) $(TESTS_HOLD)/planted
+test: tests-hold-skew
