@@ -108,17 +108,75 @@ and every other lane keeps contributing.
 Alignment and retraining
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane aligns on its own. It sweeps the DELAYF taps across the data eye,
-sets the tap at the centre of the eye and finds the word boundary on K28.5.
-It loses alignment on a burst of code errors or when no K28.5 arrives for
-4,095 link cycles. The burst is measured by a score that rises by 4 for each
+Every lane has its own DELAYF and tap, and finds its word boundary on K28.5
+by itself. The search for the eye is shared by the lanes of a side: one scan
+unit in link_left serves lanes 0 to 5, and one in link_right serves the sync
+lane and lanes 6 to 11. A lane that is not aligned asks for a pass. When no
+pass is running, one starts as soon as a lane asks, and every lane that asks
+in its first five cycles joins it, so the lanes of a side are searched
+together. The pass
+steps the taps of its lanes together from 0 in steps of 2. At each step every
+lane counts commas and code errors for 1,024 link cycles, and a tap is good
+when three commas arrived without an error. The longest run of good taps with
+one comma phase is the lane's eye. At the end of the pass the lanes are set
+to the centres of their eyes one after another, the sync lane first, and
+each then hunts for a K28.5. A lane that found no good tap leaves the pass
+and asks again, so it joins the next one. A lane whose pair is open therefore
+keeps passes running on its side but never holds another lane out.
+
+A lane loses alignment on a burst of code errors or when no K28.5 arrives
+for a while. The burst is measured by a score that rises by 4 for each
 character with a code or disparity error and falls by 1 for each good one,
 and alignment is lost when it reaches 12, so three errors in a row are
-enough. A lane that loses alignment retrains at once without any reset, while
-every other lane and the counter keep running, and its events are marked bad
-until it is aligned again. LANE_ALIGNED shows the state of each lane, and
-LANE_RETRAINS counts the losses. A retrain of the sync lane never moves the counter. The events in
-which the sync lane is down or off the counter are marked with sync_err.
+enough. The comma timeout uses an interval pulse of the scan unit every
+2,048 link cycles. A lane that sees two pulses without a K28.5 in between
+loses alignment, which is 2,048 to 4,095 cycles after its last comma. A
+hunt that sees two pulses without a comma ends, and the lane asks for a
+pass again. A lane that loses alignment retrains at once without any reset,
+while every other lane and the counter keep running, and its events are
+marked bad until it is aligned again. LANE_ALIGNED shows the state of each
+lane, and LANE_RETRAINS counts the losses. A retrain of the sync lane never
+moves the counter. The events in which the sync lane is down or off the
+counter are marked with sync_err.
+
+Start-up and retrain times
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass of a side with L lanes takes, in link cycles,
+
+.. code-block:: text
+
+   P = 9 + N (D + 9 + 2L) + (N - 1)(2S + 1) + L (2 + 4 + 2c + 1)
+
+where D = 1,024 is the dwell, S = 2 the tap step, N = 64 the number of taps
+scanned (0 to 126) and c ≤ 126 the centre tap of a lane. The terms are the
+start and the tap reset, the dwell and the update of every lane's record at
+each tap, the steps between taps, and the setting of each lane. The hunt
+after the setting takes H ≤ 625 cycles, because every lane frame carries at
+least three K28.5 per period and one realigns a hunting lane.
+
+=====================================  =========  ========  =======
+Case                                   Cycles     µs        Periods
+=====================================  =========  ========  =======
+Pass, right side (L = 7)               69,145     553.2     110.6
+Pass, left side (L = 6)                68,758     550.1     110.0
+Start-up, P + H                        69,770     558.2     111.6
+Retrain of every lane of a side, 2P+H  138,915    1,111.3   222.3
+=====================================  =========  ========  =======
+
+The start-up time is counted from the release of the side's link reset and
+holds for every lane with an open eye, because every lane asks in the first
+cycle after the reset and joins the first pass. The counter phases at the
+first sync boundary after the sync lane is aligned, which is set first and so
+comes before the last data lane of its side.
+
+The retrain time is counted from the later of the loss of alignment (LANE_ALIGNED
+falls) and the return of a good signal. The worst case is a pass that runs
+when the lanes are lost, either for a lane whose pair is open or for a lane
+that was lost earlier. The lost lanes wait for its end and join the next
+pass, so every lane of the side is aligned within 2P + H. The loss itself
+is seen within three characters of code errors, or after at most 4,095
+cycles without a K28.5.
 
 Output frames
 ~~~~~~~~~~~~~

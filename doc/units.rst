@@ -44,6 +44,32 @@ layer_read[5:0]                out     pop FIFO l
 layer_data[6*33-1:0]           in      word of FIFO l at ``33l``
 =============================  ======  ==============================
 
+Eye scan and lanes
+------------------
+
+Each side has one scan unit (``lane_scan``) in its link clock. It drives the
+DELAYF of every lane of its side and keeps the run records of the eye search,
+while each lane keeps its own tap, its dwell counts and its alignment. Lane
+0 of the right side's unit is the sync lane, and lanes 1 to 6 are data lanes
+6 to 11. The left side's lanes 0 to 5 are data lanes 0 to 5. The buses carry
+one field per lane at ``4i`` (control) and ``7i`` (status).
+
+=============================  ======  ==============================================
+Signal                         Dir     Meaning
+=============================  ======  ==============================================
+shared[6:0]                    out     tap of the lanes being loaded or moved
+shared[7]                      out     the dwell is counting commas and errors
+shared[8]                      out     one cycle every 2,048, for the comma timeout
+lane_control[4i]               out     DELAYF LOADN of lane i, low to return to tap 0
+lane_control[4i+1]             out     DELAYF MOVE of lane i, one tap up
+lane_control[4i+2]             out     lane i clears its dwell counts and hunts
+lane_control[4i+3]             out     lane i is set to its eye centre and hunts
+lane_status[7i]                in      lane i asks for a pass
+lane_status[7i+1]              in      three commas and no error in this dwell
+lane_status[7i+5:7i+2]         in      comma phase of the first comma in this dwell
+lane_status[7i+6]              in      DELAYF CFLAG of lane i
+=============================  ======  ==============================================
+
 Stub path to match unit
 -----------------------
 

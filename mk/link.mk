@@ -4,9 +4,9 @@ LINK_BUILD := build/link
 LINK_PRIMS := $(sort $(wildcard tb/prims/[A-Z]*.v))
 LINK_RTL := $(sort $(wildcard rtl/link/*.v))
 LINK_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
-LINK_TOPS := layer_link sync_link track_link link_clock period_crossing
+LINK_TOPS := layer_link sync_link lane_scan track_link link_clock period_crossing
 
-.PHONY: link-test link-lint link-prims link-code link-tb link-fifo link-ooc link-ooc-core link-full-scan
+.PHONY: link-test link-lint link-prims link-code link-tb link-fifo link-ooc link-ooc-lanes link-ooc-core link-full-scan
 test: link-test
 
 link-test: link-lint link-prims link-code link-tb link-fifo
@@ -55,17 +55,50 @@ link-fifo:
 
 # out-of-context timing of the fabric parts, outside CI
 LINK_SEED ?= 1
-link-ooc:
-	flow/ooc.sh link_receiver lane_receiver 167 $(LINK_SEED) rtl/link/lane_receiver.v \
-	    rtl/link/lane_aligner.v rtl/link/decode_8b10b.v
-	flow/ooc.sh link_merge layer_merge 167 $(LINK_SEED) rtl/link/layer_merge.v rtl/link/link_fifo.v
+link-ooc: link-ooc-lanes
 	flow/ooc.sh link_framer track_framer 167 $(LINK_SEED) rtl/link/track_framer.v \
 	    rtl/link/encode_prepare.v rtl/link/encode_finish.v
 
-# lane merge and layer FIFO with the core side at 200 MHz and the link side
-# at 167 MHz, four seeds; run with -j4 to place them side by side
 LINK_OOC := build/link-ooc
 LINK_SEEDS ?= 1 2 3 4
+LINK_OOC_LANES := lane_receiver lane_scan
+
+# lane receiver and the right side's eye scan (seven lanes) at 167 MHz, four
+# seeds; run with -j4 to place them side by side
+link-ooc-lanes: $(foreach part,$(LINK_OOC_LANES),$(foreach seed,$(LINK_SEEDS),$(LINK_OOC)/$(part)/seed$(seed)/check.txt))
+	@failed=0; for part in $(LINK_OOC_LANES); do for seed in $(LINK_SEEDS); do \
+	    echo "link-ooc-lanes: $$part seed $$seed"; cat $(LINK_OOC)/$$part/seed$$seed/check.txt; \
+	    grep -q "check_report: PASS" $(LINK_OOC)/$$part/seed$$seed/check.txt || failed=$$((failed + 1)); \
+	done; done; \
+	echo "$$(( $(words $(LINK_OOC_LANES)) * $(words $(LINK_SEEDS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(LINK_OOC)/lane_receiver.json: rtl/link/lane_receiver.v rtl/link/lane_aligner.v rtl/link/decode_8b10b.v
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(LINK_OOC)/lane_receiver.log -p "read_verilog -DSYNTHESIS $^; \
+	  synth_ecp5 -nowidelut -top lane_receiver -json $@"
+
+$(LINK_OOC)/lane_scan.json: rtl/link/lane_scan.v
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(LINK_OOC)/lane_scan.log -p "read_verilog -DSYNTHESIS $^; \
+	  chparam -set LANES 7 lane_scan; synth_ecp5 -nowidelut -top lane_scan -json $@"
+
+$(LINK_OOC)/lane_receiver/seed%/check.txt: $(LINK_OOC)/lane_receiver.json
+	@mkdir -p $(@D)
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $* \
+	  --freq 167 --timing-allow-fail --json $< --report $(@D)/report.json -l $(@D)/pnr.log > /dev/null 2>&1 \
+	  || { echo "check_report: FAIL, nextpnr failed, see $(@D)/pnr.log" > $@; exit 0; }
+	-python3 flow/check_report.py $(@D)/report.json --min-mhz 167 > $@
+
+$(LINK_OOC)/lane_scan/seed%/check.txt: $(LINK_OOC)/lane_scan.json
+	@mkdir -p $(@D)
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $* \
+	  --freq 167 --timing-allow-fail --json $< --report $(@D)/report.json -l $(@D)/pnr.log > /dev/null 2>&1 \
+	  || { echo "check_report: FAIL, nextpnr failed, see $(@D)/pnr.log" > $@; exit 0; }
+	-python3 flow/check_report.py $(@D)/report.json --min-mhz 167 > $@
+
+# lane merge and layer FIFO with the core side at 200 MHz and the link side
+# at 167 MHz, four seeds; run with -j4 to place them side by side
 
 link-ooc-core: $(foreach seed,$(LINK_SEEDS),$(LINK_OOC)/seed$(seed)/check.txt)
 	@failed=0; for seed in $(LINK_SEEDS); do \

@@ -1,18 +1,13 @@
-// Lane eye centring, word alignment and decode
+// Lane alignment and decode
 `default_nettype none
 
-module lane_aligner #(
-    parameter DWELL = 1024,
-    parameter TAP_STEP = 2,
-    parameter COMMA_TIMEOUT = 2047
-) (
+module lane_aligner (
     input  wire       clk,
     input  wire       rst,
     input  wire [3:0] bits,
-    output reg        delay_load_n,
-    output reg        delay_move,
-    output wire       delay_direction,
-    input  wire       delay_limit,
+    input  wire [8:0] scan_shared,
+    input  wire [3:0] scan_control,
+    output wire [5:0] scan_status,
     output reg        char_valid,
     output reg        char_k,
     output reg  [7:0] char_data,
@@ -21,13 +16,7 @@ module lane_aligner #(
     output reg  [6:0] tap,
     output reg        retrain
 );
-    localparam TAP_LAST = 127;
-
-    localparam SCAN_LOAD = 3'd0, SCAN_DWELL = 3'd1, SCAN_MOVE = 3'd2, SET_LOAD = 3'd3,
-               SET_MOVE = 3'd4, HUNT = 3'd5, TRACK = 3'd6;
-
-    // the delay only ever moves up; LOADN returns it to tap 0
-    assign delay_direction = 1'b0;
+    localparam WAIT = 2'd0, HUNT = 2'd1, TRACK = 2'd2;
 
     // bit history, newest bit at 0
     reg [12:0] history;
@@ -160,167 +149,91 @@ module lane_aligner #(
         char_error <= decoded_error || held_misplaced;
     end
 
-    // scan, centre and track
-    reg [2:0]  state;
-    reg [10:0] timer;
-    reg [6:0]  moves;
-    reg [1:0]  commas;
-    reg        tap_bad, have_phase;
-    reg [3:0]  tap_phase, run_phase;
-    reg [6:0]  run_start, run_length, best_start, best_length;
-    reg [3:0]  error_score;
-    reg [11:0] comma_timer;
-    reg  [6:0] centre;
-    always @(posedge clk)
-        centre <= best_start + ((best_length - 7'd1) * TAP_STEP) / 2;
-    wire       tap_good = commas == 2'd3 && !tap_bad;
+    // tap under test, as the side's scan unit loads and moves the DELAYF
+    wire       scan_interval = scan_shared[8];
+    wire       scan_measure = scan_shared[7];
+    wire [6:0] scan_tap = scan_shared[6:0];
+    wire       scan_load_n = scan_control[0];
+    wire       scan_move = scan_control[1];
+    wire       scan_rehunt = scan_control[2];
+    wire       scan_found = scan_control[3];
 
-    // The lengths change only at the end of a dwell, so compare them a cycle early.
-    reg run_beats_best;
     always @(posedge clk)
-        run_beats_best <= run_length >= best_length;
-    wire       run_continues = tap_good && run_length != 7'd0 && tap_phase == run_phase;
-
-    always @(posedge clk) begin
-        retrain <= 1'b0;
-        delay_move <= 1'b0;
-        if (rst) begin
-            state <= SCAN_LOAD;
-            timer <= 11'd0;
-            delay_load_n <= 1'b0;
+        if (rst)
             tap <= 7'd0;
-            hunting <= 1'b1;
-            locked_phase <= 4'd0;
-            aligned <= 1'b0;
-            run_length <= 7'd0;
-            best_length <= 7'd0;
-            best_start <= 7'd0;
-            run_start <= 7'd0;
-            run_phase <= 4'd0;
+        else if (!scan_load_n || scan_move)
+            tap <= scan_tap;
+
+    // commas, errors and comma phase seen in one dwell
+    reg [1:0] commas;
+    reg       tap_bad, have_phase;
+    reg [3:0] tap_phase;
+    always @(posedge clk) begin
+        if (rst || scan_rehunt) begin
             commas <= 2'd0;
             tap_bad <= 1'b0;
             have_phase <= 1'b0;
-            tap_phase <= 4'd0;
-            moves <= 7'd0;
+        end else if (scan_measure) begin
+            if (raw_comma && commas != 2'd3)
+                commas <= commas + 2'd1;
+            if (raw_valid && raw_aligned && raw_error)
+                tap_bad <= 1'b1;
+            if (realign && !have_phase) begin
+                have_phase <= 1'b1;
+                tap_phase <= comma_phase;
+            end
+        end
+    end
+
+    reg [1:0] state;
+    assign scan_status = {tap_phase, commas == 2'd3 && !tap_bad, state == WAIT};
+
+    // hunt and track
+    reg [3:0] error_score;
+    reg       quiet;
+    wire      silent = scan_interval && quiet;
+
+    always @(posedge clk) begin
+        retrain <= 1'b0;
+        if (rst) begin
+            state <= WAIT;
+            hunting <= 1'b1;
+            locked_phase <= 4'd0;
+            aligned <= 1'b0;
             error_score <= 4'd0;
-            comma_timer <= 12'd0;
+            quiet <= 1'b0;
         end else begin
             // follow the first comma, and note any later one at another phase
             if (realign) begin
                 hunting <= 1'b0;
                 locked_phase <= comma_phase;
             end
+            if (scan_rehunt)
+                hunting <= 1'b1;
+
+            // A lane is silent after two interval pulses without a comma, so
+            // between 2,048 and 4,095 cycles after its last one.
+            if (raw_comma)
+                quiet <= 1'b0;
+            else if (scan_interval)
+                quiet <= 1'b1;
 
             case (state)
-                SCAN_LOAD: begin
-                    delay_load_n <= 1'b0;
-                    tap <= 7'd0;
-                    timer <= timer + 11'd1;
-                    if (timer == 11'd3) begin
-                        delay_load_n <= 1'b1;
-                        run_length <= 7'd0;
-                        best_length <= 7'd0;
-                        state <= SCAN_DWELL;
-                        timer <= 11'd0;
-                    end
-                end
-
-                // settle, then count commas and errors for one dwell
-                SCAN_DWELL: begin
-                    timer <= timer + 11'd1;
-                    if (timer == 11'd7) begin
-                        hunting <= 1'b1;
-                        commas <= 2'd0;
-                        tap_bad <= 1'b0;
-                        have_phase <= 1'b0;
-                    end else if (timer > 11'd7) begin
-                        if (raw_comma && commas != 2'd3)
-                            commas <= commas + 2'd1;
-                        if (raw_valid && raw_aligned && raw_error)
-                            tap_bad <= 1'b1;
-                        if (realign && !have_phase) begin
-                            have_phase <= 1'b1;
-                            tap_phase <= comma_phase;
-                        end
-                    end
-                    if (timer == DWELL + 8) begin
-                        timer <= 11'd0;
-                        if (run_continues) begin
-                            run_length <= run_length + 7'd1;
-                            if (run_beats_best) begin
-                                best_length <= run_length + 7'd1;
-                                best_start <= run_start;
-                            end
-                        end else if (tap_good) begin
-                            run_length <= 7'd1;
-                            run_start <= tap;
-                            run_phase <= tap_phase;
-                            if (best_length == 7'd0) begin
-                                best_length <= 7'd1;
-                                best_start <= tap;
-                            end
-                        end else
-                            run_length <= 7'd0;
-                        if (tap > TAP_LAST - TAP_STEP || delay_limit)
-                            state <= best_length != 7'd0 || tap_good ? SET_LOAD : SCAN_LOAD;
-                        else begin
-                            state <= SCAN_MOVE;
-                            moves <= 7'd0;
-                        end
-                    end
-                end
-
-                // one MOVE pulse every other cycle
-                SCAN_MOVE: begin
-                    timer <= timer + 11'd1;
-                    if (timer[0] == 1'b0) begin
-                        if (moves == TAP_STEP) begin
-                            state <= SCAN_DWELL;
-                            timer <= 11'd0;
-                        end else begin
-                            delay_move <= 1'b1;
-                            moves <= moves + 7'd1;
-                            tap <= tap + 7'd1;
-                        end
-                    end
-                end
-
-                SET_LOAD: begin
-                    delay_load_n <= 1'b0;
-                    tap <= 7'd0;
-                    timer <= timer + 11'd1;
-                    if (timer == 11'd3) begin
-                        delay_load_n <= 1'b1;
-                        state <= SET_MOVE;
-                        timer <= 11'd0;
-                    end
-                end
-
-                SET_MOVE: begin
-                    timer <= timer + 11'd1;
-                    if (timer[0] == 1'b0) begin
-                        if (tap == centre) begin
-                            state <= HUNT;
-                            hunting <= 1'b1;
-                            timer <= 11'd0;
-                        end else begin
-                            delay_move <= 1'b1;
-                            tap <= tap + 7'd1;
-                        end
+                WAIT: begin
+                    if (scan_found) begin
+                        state <= HUNT;
+                        quiet <= 1'b0;
                     end
                 end
 
                 HUNT: begin
-                    timer <= timer + 11'd1;
                     if (realign) begin
                         state <= TRACK;
                         aligned <= 1'b1;
                         error_score <= 4'd0;
-                        comma_timer <= 12'd0;
-                    end else if (timer == COMMA_TIMEOUT) begin
-                        state <= SCAN_LOAD;
-                        timer <= 11'd0;
-                    end
+                        quiet <= 1'b0;
+                    end else if (silent)
+                        state <= WAIT;
                 end
 
                 // lose alignment on a burst of errors or a long gap in commas
@@ -329,17 +242,15 @@ module lane_aligner #(
                         error_score <= error_score > 4'd11 ? 4'd15 : error_score + 4'd4;
                     else if (raw_valid && error_score != 4'd0)
                         error_score <= error_score - 4'd1;
-                    comma_timer <= raw_comma ? 12'd0 : comma_timer + 12'd1;
-                    if (error_score >= 4'd12 || comma_timer == COMMA_TIMEOUT) begin
-                        state <= SCAN_LOAD;
-                        timer <= 11'd0;
+                    if (error_score >= 4'd12 || (silent && !raw_comma)) begin
+                        state <= WAIT;
                         aligned <= 1'b0;
                         retrain <= 1'b1;
                         hunting <= 1'b1;
                     end
                 end
 
-                default: state <= SCAN_LOAD;
+                default: state <= WAIT;
             endcase
         end
     end

@@ -5,9 +5,7 @@
 /* verilator lint_off UNUSEDPARAM */
 module layer_link #(
     parameter LAYER = 0,
-    parameter TICK_LAG = 0,
-    parameter DWELL = 1024,
-    parameter TAP_STEP = 2
+    parameter TICK_LAG = 0
 ) (
 /* verilator lint_on UNUSEDPARAM */
     input  wire        clk_edge,
@@ -18,6 +16,9 @@ module layer_link #(
     input  wire [15:0] tick_event,
     input  wire        phased,
     input  wire [5:0]  cfg_skew_window,
+    input  wire [8:0]  scan_shared,
+    input  wire [7:0]  scan_control,
+    output wire [13:0] scan_status,
     input  wire        clk_core,
     input  wire        rst_core,
     output wire        layer_empty,
@@ -31,59 +32,54 @@ module layer_link #(
     output wire [1:0]  lane_bad
 );
     // lanes
-    wire [1:0]  load_n, move, direction, limit;
     wire [1:0]  header_valid, stub_write, frame_done, frame_bad, stub_full;
-    wire [31:0] header_event, frame_event;
+    wire [3:0]  header_tag, frame_tag;
     wire [65:0] stub_word;
-    wire [9:0]  position;
-    wire [15:0] event_current, deadline_event;
-    wire        tick_seen, deadline;
+    wire [15:0] window_event;
+    wire [1:0]  deadline_tag;
+    wire        tick_seen, window_open, deadline;
 
     genvar lane;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : lanes
             wire [3:0] lane_bits;
 
+            // the delay only ever moves up; LOADN returns it to tap 0
             lane_phy phy (
                 .pad(lane_pad[lane]),
                 .clk_edge(clk_edge),
                 .clk_link(clk_link),
                 .rst_link(rst_link),
-                .delay_load_n(load_n[lane]),
-                .delay_move(move[lane]),
-                .delay_direction(direction[lane]),
-                .delay_limit(limit[lane]),
+                .delay_load_n(scan_control[4 * lane]),
+                .delay_move(scan_control[4 * lane + 1]),
+                .delay_direction(1'b0),
+                .delay_limit(scan_status[7 * lane + 6]),
                 .bits(lane_bits)
             );
 
-            lane_receiver #(
-                .DWELL(DWELL),
-                .TAP_STEP(TAP_STEP)
-            ) receiver (
+            lane_receiver receiver (
                 .clk(clk_link),
                 .rst(rst_link),
                 .bits(lane_bits),
-                .delay_load_n(load_n[lane]),
-                .delay_move(move[lane]),
-                .delay_direction(direction[lane]),
-                .delay_limit(limit[lane]),
+                .scan_shared(scan_shared),
+                .scan_control(scan_control[4 * lane +: 4]),
+                .scan_status(scan_status[7 * lane +: 6]),
                 .accept(tick_seen),
-                .position(position),
-                .event_current(event_current),
-                .cfg_skew_window(cfg_skew_window),
+                .window_open(window_open),
+                .window_event(window_event),
                 .deadline(deadline),
-                .deadline_event(deadline_event),
+                .deadline_tag(deadline_tag),
                 .flush(!tick_seen),
                 .aligned(lane_aligned[lane]),
                 .tap(lane_taps[7 * lane + 6 -: 7]),
                 .retrain(lane_retrain[lane]),
                 .header_valid(header_valid[lane]),
-                .header_event(header_event[16 * lane +: 16]),
+                .header_tag(header_tag[2 * lane +: 2]),
                 .stub_write(stub_write[lane]),
                 .stub_word(stub_word[33 * lane +: 33]),
                 .stub_full(stub_full[lane]),
                 .frame_done(frame_done[lane]),
-                .done_event(frame_event[16 * lane +: 16]),
+                .done_tag(frame_tag[2 * lane +: 2]),
                 .frame_bad(frame_bad[lane])
             );
         end
@@ -98,18 +94,18 @@ module layer_link #(
         .tick_event(tick_event),
         .phased(phased),
         .cfg_skew_window(cfg_skew_window),
-        .position(position),
-        .event_current(event_current),
         .tick_seen(tick_seen),
+        .window_open(window_open),
+        .window_event(window_event),
         .deadline(deadline),
-        .deadline_event(deadline_event),
+        .deadline_tag(deadline_tag),
         .header_valid(header_valid),
-        .header_event(header_event),
+        .header_tag(header_tag),
         .stub_write(stub_write),
         .stub_word(stub_word),
         .stub_full(stub_full),
         .frame_done(frame_done),
-        .frame_event(frame_event),
+        .frame_tag(frame_tag),
         .frame_bad(frame_bad),
         .clk_core(clk_core),
         .rst_core(rst_core),

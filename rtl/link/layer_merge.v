@@ -10,18 +10,18 @@ module layer_merge #(
     input  wire [15:0] tick_event,
     input  wire        phased,
     input  wire [5:0]  cfg_skew_window,
-    output reg  [9:0]  position,
-    output reg  [15:0] event_current,
     output reg         tick_seen,
+    output wire        window_open,
+    output reg  [15:0] window_event,
     output wire        deadline,
-    output wire [15:0] deadline_event,
+    output wire [1:0]  deadline_tag,
     input  wire [1:0]  header_valid,
-    input  wire [31:0] header_event,
+    input  wire [3:0]  header_tag,
     input  wire [1:0]  stub_write,
     input  wire [65:0] stub_word,
     output wire [1:0]  stub_full,
     input  wire [1:0]  frame_done,
-    input  wire [31:0] frame_event,
+    input  wire [3:0]  frame_tag,
     input  wire [1:0]  frame_bad,
     input  wire        clk_core,
     input  wire        rst_core,
@@ -36,23 +36,40 @@ module layer_merge #(
 
     // period position, counted from the estimated boundary
     wire [9:0]  window = {4'd0, cfg_skew_window};
+    reg  [9:0]  position;
+    reg  [1:0]  current_tag;
 
     always @(posedge clk_link) begin
         if (rst_link || !phased) begin
             position <= 10'd1023;
             tick_seen <= 1'b0;
-            event_current <= 16'd0;
+            current_tag <= 2'd0;
         end else if (tick) begin
             position <= TICK_LAG;
             tick_seen <= 1'b1;
-            event_current <= tick_event;
+            current_tag <= tick_event[1:0];
         end else if (position != 10'd1023)
             position <= position + 10'd1;
     end
 
-    // deadline of the previous event's trailers
-    assign deadline = tick_seen && position > window && position < PERIOD - window;
-    assign deadline_event = event_current - 16'd1;
+    // Header window of both lanes and the event a header taken now belongs
+    // to. The event steps in the middle of the period, outside every window,
+    // so the lanes check the number bytes against a value that holds still.
+    assign window_open = position <= window || position >= PERIOD - window;
+
+    always @(posedge clk_link) begin
+        if (rst_link || !phased)
+            window_event <= 16'd0;
+        else if (tick)
+            window_event <= tick_event;
+        else if (position == PERIOD / 2)
+            window_event <= window_event + 16'd1;
+    end
+
+    // Deadline of the previous event's trailers. A frame in flight belongs to
+    // the counter's event or to one on either side of it, so two bits name it.
+    assign deadline = tick_seen && !window_open;
+    assign deadline_tag = current_tag - 2'd1;
 
     // stub queues, 16 words of {end of stubs, stub} per lane in LUT RAM
     reg [32:0] queue0 [0:15];
@@ -115,17 +132,17 @@ module layer_merge #(
     reg         fifo_write, write_open;
     reg  [32:0] fifo_word;
 
-    reg [15:0] merge_next;
+    wire [1:0] merge_tag = merge_event[1:0];
 
     function open_event;
-        input [15:0] event_number;
-        open_event = !merging || event_number == merge_event || event_number == merge_next;
+        input [1:0] tag;
+        open_event = !merging || tag == merge_tag || tag == merge_tag + 2'd1;
     endfunction
 
     // the current event is checked long after its tick, so a cycle late is fine
     reg current_open;
     always @(posedge clk_link)
-        current_open <= open_event(event_current);
+        current_open <= open_event(current_tag);
 
     integer p;
     always @(posedge clk_link) begin
@@ -156,15 +173,15 @@ module layer_merge #(
             // the event being merged and the next one, so nothing is left
             // behind for an event that has closed.
             for (p = 0; p < 2; p = p + 1) begin
-                if (header_valid[p] && open_event(header_event[16 * p +: 16]))
-                    present[header_event[16 * p]][p] <= 1'b1;
-                if (frame_done[p] && open_event(frame_event[16 * p +: 16])) begin
-                    finished[frame_event[16 * p]][p] <= 1'b1;
-                    if (frame_bad[p]) bad[frame_event[16 * p]][p] <= 1'b1;
+                if (header_valid[p] && open_event(header_tag[2 * p +: 2]))
+                    present[header_tag[2 * p]][p] <= 1'b1;
+                if (frame_done[p] && open_event(frame_tag[2 * p +: 2])) begin
+                    finished[frame_tag[2 * p]][p] <= 1'b1;
+                    if (frame_bad[p]) bad[frame_tag[2 * p]][p] <= 1'b1;
                 end
-                if (position == window + 10'd1 && !present[event_current[0]][p]
+                if (position == window + 10'd1 && !present[current_tag[0]][p]
                     && !header_valid[p] && current_open)
-                    absent[event_current[0]][p] <= 1'b1;
+                    absent[current_tag[0]][p] <= 1'b1;
             end
 
             // stop writing at a core reset until the next whole event
@@ -174,7 +191,6 @@ module layer_merge #(
             if (tick && !merging) begin
                 merging <= 1'b1;
                 merge_event <= tick_event;
-                merge_next <= tick_event + 16'd1;
                 write_open <= fifo_ready;
             end
 
@@ -191,11 +207,10 @@ module layer_merge #(
                 absent[parity] <= 2'b00;
                 finished[parity] <= 2'b00;
                 bad[parity] <= 2'b00;
-                merge_event <= merge_next;
-                merge_next <= merge_next + 16'd1;
+                merge_event <= merge_event + 16'd1;
                 stubs_done <= 2'b00;
                 turn <= 1'b0;
-                    write_open <= fifo_ready;
+                write_open <= fifo_ready;
             end else if (merging && lane_skip[turn]) begin
                 turn <= ~turn;
             end else if (ready) begin

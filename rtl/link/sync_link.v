@@ -1,14 +1,14 @@
 // Sync lane receiver and period counter
 `default_nettype none
 
-module sync_link #(
-    parameter DWELL = 1024,
-    parameter TAP_STEP = 2
-) (
+module sync_link (
     input  wire        clk_edge,
     input  wire        clk_link,
     input  wire        rst_link,
     input  wire        sync_pad,
+    input  wire [8:0]  scan_shared,
+    input  wire [3:0]  scan_control,
+    output wire [6:0]  scan_status,
     input  wire        clk_host,
     input  wire        phase_command,
     output reg         tick,
@@ -28,7 +28,6 @@ module sync_link #(
     localparam K28_1 = 8'h3C;
 
     // lane
-    wire       load_n, move, direction, limit;
     wire [3:0] bits;
     wire       char_valid, char_k, char_error;
     wire [7:0] char_data;
@@ -38,24 +37,20 @@ module sync_link #(
         .clk_edge(clk_edge),
         .clk_link(clk_link),
         .rst_link(rst_link),
-        .delay_load_n(load_n),
-        .delay_move(move),
-        .delay_direction(direction),
-        .delay_limit(limit),
+        .delay_load_n(scan_control[0]),
+        .delay_move(scan_control[1]),
+        .delay_direction(1'b0),
+        .delay_limit(scan_status[6]),
         .bits(bits)
     );
 
-    lane_aligner #(
-        .DWELL(DWELL),
-        .TAP_STEP(TAP_STEP)
-    ) aligner (
+    lane_aligner aligner (
         .clk(clk_link),
         .rst(rst_link),
         .bits(bits),
-        .delay_load_n(load_n),
-        .delay_move(move),
-        .delay_direction(direction),
-        .delay_limit(limit),
+        .scan_shared(scan_shared),
+        .scan_control(scan_control),
+        .scan_status(scan_status[5:0]),
         .char_valid(char_valid),
         .char_k(char_k),
         .char_data(char_data),

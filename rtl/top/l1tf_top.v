@@ -381,11 +381,45 @@ module l1tf_top #(
             reset_copy tracks_core_reset  (.clk (clk_core),       .rst_in (rst_core),       .rst (rst_tracks_core));
             reset_copy tracks_link_reset  (.clk (clk_link_right), .rst_in (rst_link_right), .rst (rst_tracks_link));
 
+            // eye scan of each side, sync lane first on the right
+            wire [8:0]  scan_shared_left, scan_shared_right;
+            wire [47:0] scan_control;
+            wire [83:0] scan_status;
+            wire [3:0]  sync_scan_control;
+            wire [6:0]  sync_scan_status;
+            wire        rst_scan_left, rst_scan_right;
+
+            reset_copy scan_left_reset  (.clk (clk_link_left),  .rst_in (rst_link_left),  .rst (rst_scan_left));
+            reset_copy scan_right_reset (.clk (clk_link_right), .rst_in (rst_link_right), .rst (rst_scan_right));
+
+            lane_scan #(
+                .LANES (6)
+            ) left_scan (
+                .clk          (clk_link_left),
+                .rst          (rst_scan_left),
+                .lane_status  (scan_status[41:0]),
+                .lane_control (scan_control[23:0]),
+                .shared       (scan_shared_left)
+            );
+
+            lane_scan #(
+                .LANES (7)
+            ) right_scan (
+                .clk          (clk_link_right),
+                .rst          (rst_scan_right),
+                .lane_status  ({scan_status[83:42], sync_scan_status}),
+                .lane_control ({scan_control[47:24], sync_scan_control}),
+                .shared       (scan_shared_right)
+            );
+
             sync_link sync (
                 .clk_edge        (eclk_right),
                 .clk_link        (clk_link_right),
                 .rst_link        (rst_sync),
                 .sync_pad        (sync_lane),
+                .scan_shared     (scan_shared_right),
+                .scan_control    (sync_scan_control),
+                .scan_status     (sync_scan_status),
                 .clk_host        (clk_host),
                 .phase_command   (phase_command),
                 .tick            (tick_right),
@@ -458,6 +492,9 @@ module l1tf_top #(
                     .tick_event      (RIGHT ? tick_event_right : tick_event_left),
                     .phased          (phased_layer),
                     .cfg_skew_window (RIGHT ? cfg_skew_window_right : cfg_skew_window_left),
+                    .scan_shared     (RIGHT ? scan_shared_right : scan_shared_left),
+                    .scan_control    (scan_control[8 * layer +: 8]),
+                    .scan_status     (scan_status[14 * layer +: 14]),
                     .clk_core        (clk_core),
                     .rst_core        (rst_layer_core),
                     .layer_empty     (layer_empty[layer]),

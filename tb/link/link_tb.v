@@ -295,9 +295,28 @@ module link_tb;
     wire [15:0] sync_error_gray, reset_frame_gray, late_frame_gray;
     wire [6:0]  sync_tap;
 
-    sync_link #(.DWELL(DWELL), .TAP_STEP(TAP_STEP)) sync (
+    // eye scan of each side, the sync lane first on the right
+    wire [8:0]  scan_shared_left, scan_shared_right;
+    wire [47:0] scan_control;
+    wire [83:0] scan_status;
+    wire [3:0]  sync_scan_control;
+    wire [6:0]  sync_scan_status;
+
+    lane_scan #(.LANES(6), .DWELL(DWELL), .TAP_STEP(TAP_STEP)) left_scan (
+        .clk(clk_left), .rst(rst_link_left), .lane_status(scan_status[41:0]),
+        .lane_control(scan_control[23:0]), .shared(scan_shared_left)
+    );
+
+    lane_scan #(.LANES(7), .DWELL(DWELL), .TAP_STEP(TAP_STEP)) right_scan (
+        .clk(clk_right), .rst(rst_link_right), .lane_status({scan_status[83:42], sync_scan_status}),
+        .lane_control({scan_control[47:24], sync_scan_control}), .shared(scan_shared_right)
+    );
+
+    sync_link sync (
         .clk_edge(eclk_right), .clk_link(clk_right), .rst_link(rst_link_right),
-        .sync_pad(lane_serial[SYNC]), .clk_host(clk_host), .phase_command(phase_command),
+        .sync_pad(lane_serial[SYNC]), .scan_shared(scan_shared_right),
+        .scan_control(sync_scan_control), .scan_status(sync_scan_status),
+        .clk_host(clk_host), .phase_command(phase_command),
         .tick(tick), .tick_event(tick_event), .phased(phased), .period_position(period_position),
         .sync_aligned(sync_aligned),
         .sync_tap(sync_tap), .sync_retrain(), .status_valid(status_valid), .status_event(status_event),
@@ -327,9 +346,7 @@ module link_tb;
         for (layer = 0; layer < 6; layer = layer + 1) begin : layers
             layer_link #(
                 .LAYER(layer),
-                .TICK_LAG(layer < 3 ? 5 : 1),
-                .DWELL(DWELL),
-                .TAP_STEP(TAP_STEP)
+                .TICK_LAG(layer < 3 ? 5 : 1)
             ) link (
                 .clk_edge(layer < 3 ? eclk_left : eclk_right),
                 .clk_link(layer < 3 ? clk_left : clk_right),
@@ -339,6 +356,9 @@ module link_tb;
                 .tick_event(layer < 3 ? left_event : tick_event),
                 .phased(layer < 3 ? left_phased : phased),
                 .cfg_skew_window(6'd16),
+                .scan_shared(layer < 3 ? scan_shared_left : scan_shared_right),
+                .scan_control(scan_control[8 * layer + 7 -: 8]),
+                .scan_status(scan_status[14 * layer + 13 -: 14]),
                 .clk_core(clk_core),
                 .rst_core(rst_core),
                 .layer_empty(layer_empty[layer]),
@@ -782,9 +802,77 @@ module link_tb;
         end
     endfunction
 
+    // Scan bounds in link cycles: one pass of a side with every lane set at
+    // the highest centre, and the hunt for a comma after it.
+    localparam HUNT_CYCLES = 633;
+
+    function integer scan_pass;
+        input integer lanes;
+        integer dwells;
+        begin
+            dwells = 128 / TAP_STEP;
+            scan_pass = 9 + dwells * (DWELL + 9 + 2 * lanes) + (dwells - 1) * (2 * TAP_STEP + 1)
+                      + lanes * (2 + 4 + 2 * 126 + 1);
+        end
+    endfunction
+
+    // last loss and last alignment of each data lane
+    real lost_time [0:11];
+    real aligned_time [0:11];
+    generate
+        for (lane = 0; lane < 12; lane = lane + 1) begin : alignment_times
+            initial begin
+                lost_time[lane] = 0.0;
+                aligned_time[lane] = 0.0;
+            end
+            always @(negedge lane_aligned[lane]) lost_time[lane] = $realtime;
+            always @(posedge lane_aligned[lane]) aligned_time[lane] = $realtime;
+        end
+    endgenerate
+
+    // Garble some lanes for two periods. Each must lose alignment and be aligned
+    // again within two passes and a hunt of its side after the good signal
+    // returns, while every other lane keeps good events.
+    real    garble_start, garble_end, garble_bound;
+    integer garble_first, garble_late;
+    task garble;
+        input [11:0] lanes;
+        input [8*64-1:0] name;
+        integer k;
+        begin
+            garble_first = period_now(0) + 1;
+            for (k = 0; k < 12; k = k + 1)
+                if (lanes[k]) expect_lane_range(k, garble_first - 1, garble_first + 2 + 18, 2'd3);
+            wait_period(garble_first);
+            #1000000;
+            garble_start = $realtime;
+            for (k = 0; k < 12; k = k + 1) if (lanes[k]) mode[k] = 2;
+            #(2 * PERIOD_PS);
+            for (k = 0; k < 12; k = k + 1) if (lanes[k]) mode[k] = 0;
+            garble_end = $realtime;
+            garble_bound = 8000.0 * (2 * scan_pass(7) + HUNT_CYCLES);
+            while ((lane_aligned & lanes) != lanes && $realtime < garble_end + 2.0 * garble_bound)
+                #100000;
+            garble_late = 0;
+            for (k = 0; k < 12; k = k + 1)
+                if (lanes[k]) begin
+                    garble_bound = 8000.0 * (2 * scan_pass(k < 6 ? 6 : 7) + HUNT_CYCLES);
+                    $display("    lane %0d lost %0.1f us after the start, aligned %0.1f us after the return (bound %0.1f), tap %0d",
+                             k, (lost_time[k] - garble_start) / 1.0e6, (aligned_time[k] - garble_end) / 1.0e6,
+                             garble_bound / 1.0e6, lane_taps[7 * k +: 7]);
+                    if (lost_time[k] < garble_start || !lane_aligned[k]
+                        || aligned_time[k] - garble_end > garble_bound)
+                        garble_late = garble_late + 1;
+                end
+            $display("  %0s: back in period %0d", name, period_now(0));
+            check(garble_late == 0, name);
+        end
+    endtask
+
     // scenario
     real    t_reset_start, t_reset_end;
     integer phase_period, aligned_lanes, n, retrain_period, eye_error, ideal;
+    real    link_start;
     reg     all_aligned;
 
     function integer period_now;
@@ -806,6 +894,7 @@ module link_tb;
         wait (locked_left && locked_right);
         repeat (8) @(posedge clk_right);
         rst_link_right = 1'b0;
+        link_start = $realtime;
         @(posedge clk_left);
         rst_link_left = 1'b0;
 
@@ -819,6 +908,21 @@ module link_tb;
         wait_period(phase_period + 3);
         all_aligned = (lane_aligned | 12'b0000_0010_0000) == 12'hFFF && lane_aligned[5] == 1'b0;
         check(all_aligned, "every live lane aligned, the dead lane not");
+        // one lane that never finds an eye holds no other lane out
+        n = 0;
+        garble_end = link_start;
+        for (l = 0; l < 12; l = l + 1)
+            if (l != 5) begin
+                if (aligned_time[l] > garble_end) garble_end = aligned_time[l];
+                if (!lane_aligned[l] || aligned_time[l] - link_start > 8000.0 * (scan_pass(l < 6 ? 6 : 7) + HUNT_CYCLES)) begin
+                    n = n + 1;
+                    $display("    lane %0d aligned %b, %0.1f us after the link reset", l, lane_aligned[l],
+                             (aligned_time[l] - link_start) / 1.0e6);
+                end
+            end
+        $display("  last live lane aligned %0.1f us after the link reset, bound %0.1f us",
+                 (garble_end - link_start) / 1.0e6, 8000.0 * (scan_pass(7) + HUNT_CYCLES) / 1.0e6);
+        check(n == 0, "live lanes aligned within P + H of the link reset");
         // The eye centre is half a bit after the transitions seen at the IDDR, whatever
         // the pipeline, so compare each tap with the lane's skew modulo one bit.
         eye_error = 0;
@@ -870,6 +974,11 @@ module link_tb;
         wait (lane_aligned[6] == 1'b1);
         $display("  lane 6 aligned again in period %0d, tap %0d", period_now(0), lane_taps[42 +: 7]);
         check(period_now(0) < retrain_period + 10, "lane 6 retrained on its own");
+
+        // two lanes of different layers and sides lost at once, then every
+        // lane of the left side, with lane 5 still dead
+        garble(12'b0010_0000_0100, "lanes 2 and 9 lost at once, back within 2P + H");
+        garble(12'b0000_0001_1111, "every left lane lost at once, back within 2P + H");
 
         // late results for one event
         n = period_now(0) + 2;

@@ -9,11 +9,14 @@ layer FIFO and of the track buffer is reported as its own clock.
 | Part | Top | Files |
 |---|---|---|
 | Lane receiver (aligner, decoder, frame checks) | `lane_receiver` | lane_receiver.v, lane_aligner.v, decode_8b10b.v |
+| Eye scan of one side, seven lanes | `lane_scan` | lane_scan.v |
 | Lane merge and layer FIFO | `layer_merge` | layer_merge.v, link_fifo.v |
 | Track buffer and framer | `track_framer` | track_framer.v, encode_prepare.v, encode_finish.v |
 
-You repeat the runs with `make link-ooc LINK_SEED=1` and `LINK_SEED=2`,
-which call `flow/ooc.sh NAME TOP 167 SEED FILE...` for each part.
+You repeat the receiver and scan runs with `make -j4 link-ooc-lanes`, which
+places both parts on seeds 1 to 4 at 167 MHz in build/link-ooc, and the
+framer with `make link-ooc LINK_SEED=1`, which calls `flow/ooc.sh`. The
+merge runs are in the section on the core side below.
 
 ## Result
 
@@ -169,6 +172,112 @@ the FIFO the word check fails, as it must. On 239aad1 with the new FIFO,
 `make link-ooc-core` was seen to fail, with exit status 2, on the results of
 the FIFO before the change.
 
+## Shared eye scan and two-bit event tags
+
+The whole design did not route at 71 % of the LUTs, and the stub link
+receivers with the sync link were 14,092 LUT4 equivalents against 4,200
+(runs/resources.md). Two causes were repeated work. Every lane had its own
+eye search (dwell timer, run and best-run registers, centre arithmetic, about
+200 LUT4 equivalents each, thirteen copies), and every lane and the merge
+compared 16-bit event numbers for each header and frame end (eight compares
+in the merge, two per lane).
+
+The search is now one `lane_scan` per side. It steps the DELAYF of every
+lane that asks for a pass together, keeps the run records of its lanes in a
+16 × 32 LUT RAM with one update datapath, and sets the lanes one after
+another, the sync lane first. Each lane keeps its DELAYF, its tap, its dwell
+counts and a three-state hunt and track controller. The comma timeout uses
+an interval pulse of the scan unit instead of a 12-bit timer per lane. The
+event of a lane frame is now a two-bit tag, because the skew window leaves
+at most three events in flight. The merge forms the header window and the
+expected event number once per layer, and the lanes check the number bytes
+against it. The stub word is the byte shift register itself, since only bit
+32 of an end marker is read. The start-up and retrain bounds are derived in
+the specification (Start-up and retrain times).
+
+Cell counts are Yosys 0.69 `synth_ecp5 -nowidelut` on flat netlists of
+`layer_link`, `sync_link` and `lane_scan`, charged by
+`tb/match/unit_resources.py --link`. "Before" is commit 703a3a4, "after" the
+working tree on top of it.
+
+| Part | LUT4 eq. before | LUT4 eq. after | FF before | FF after |
+|---|---|---|---|---|
+| One layer (two lanes, merge, FIFO) | 2,106 | 1,320 | 999 | 733 |
+| Sync link | 639 | 445 | 325 | 250 |
+| Eye scan, left (six lanes) | | 374 | | 118 |
+| Eye scan, right (seven lanes) | | 400 | | 123 |
+| Six layers, sync link and scans | 13,275 | 9,139 | 6,319 | 4,889 |
+
+Per layer, the eye search and tap control fell from 405 to 36, the alignment
+monitor from 83 to 30, the frame parser from 472 to 222 and the lane merge
+from 369 to 187. The scan unit's run records take 108 of its LUT4
+equivalents, its sequencer and timer about 110. The link is still 2.2 times
+the requirements' 4,200 LUTs: the decoder (239 per layer), the queues, FIFO
+and hand-over (299 per layer) and the comma search and gearbox (130 per
+layer) were not changed.
+
+Out of context, `make -j4 link-ooc-lanes` and `make -j4 link-ooc-core`, with
+LINK_OOC set to a private folder, on the same working tree:
+
+| Part | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 | TRELLIS_COMB | FF |
+|---|---|---|---|---|---|---|---|
+| lane_receiver before | link | 184.20 | 178.83 | 194.51 | 189.29 | 782 | 327 |
+| lane_receiver after | link | 177.21 | 192.57 | 182.95 | 195.81 | 373 | 201 |
+| lane_scan, seven lanes | link | 192.68 | 203.46 | 196.43 | 197.94 | 450 | 123 |
+| layer_merge before | core | 254.32 | 238.44 | 234.25 | 255.62 | 897 | 337 |
+| | link | 182.55 | 188.08 | 187.16 | 180.31 | | |
+| layer_merge after | core | 263.44 | 259.47 | 256.48 | 259.13 | 736 | 323 |
+| | link | 182.82 | 176.40 | 186.67 | 198.10 | | |
+
+Figures are in MHz against 167 (link) and 200 (core). Every clock meets its
+target on every seed. The worst receiver path is now the decoded character
+into the CRC enable, and the scan unit's is its dwell timer into the LOADN
+register (seed 1):
+
+```
+lane_receiver  clk-to-q 0.40  Source aligner.char_data_TRELLIS_FF_Q_2.Q
+               setup    0.00  5.64 Source crc_TRELLIS_FF_Q_9.CE
+               1.48 ns logic, 4.17 ns routing
+lane_scan      clk-to-q 0.40  Source timer_TRELLIS_FF_Q_1.Q
+               setup    0.00  5.19 Source load_n_TRELLIS_FF_Q_1.DI
+               1.97 ns logic, 3.22 ns routing
+```
+
+`make link-test` passes with the scan units in place (lint 6, primitives,
+code table 3, link testbench 21, FIFO 5 and 5). The link testbench adds three
+cases: lane 5 never finds an eye while every other lane is aligned within one
+pass and a hunt of the link reset, lanes 2 and 9 (two layers, both sides) are
+lost at once, and every live lane of the left side is lost at once, each for
+two periods of random bits. Each lost lane must be aligned again within two
+passes and a hunt after its signal returns. With the testbench's short scan
+(dwell 128, step 8) the bounds are 41.0 µs for start-up and 72.3 µs (left) or
+77.0 µs (right) for a retrain. The last live lane was aligned 28.3 µs after
+the link reset, and the lost lanes 12.9 to 30.0 µs after their signal
+returned. With the scan unit changed to take only the lowest asking lane into
+a pass, the start-up check and the two-lane check fail and the left lanes come
+back 93 to 116 µs after their signal (that run was stopped before its last
+verdict). `make link-full-scan` (dwell 1,024, step 2) passes its 6 checks,
+with the last live lane aligned 545.1 µs after the link reset against the
+specification's 558.2 µs.
+
+On the top level, in a copy of the working tree with Verilator, the
+testbench on ci_short passes its 16 checks with the lanes aligned 547 µs
+after the link domains leave reset, and the four-state run passes. The three
+scenarios of `tb/top/long.sh` with lane 7 dead from power-up pass 17 checks
+each: dead_lane (every live lane aligned 547 µs after the link reset, bound
+565 µs), two_lanes (lanes 6 and 9 aligned again 1,041 µs after the loss) and
+side_right (lanes 6 and 8 to 11 and the sync lane aligned again 1,041 µs after
+the loss), against 1,120 µs. The rest of `make tests-top-long` was not run.
+
+In the whole design synthesized with `-noflatten` (`make match-resources`
+on a copy of the working tree, which also held other units' changes in
+progress), the six layer links are 8,196 LUT4 equivalents and 4,290 FF, the
+sync link 433 and 241, and the two scan units 380 and 409 with 118 and 123
+FF. The link is 9,418 LUT4 equivalents and 4,772 FF there, against 14,092
+and 6,202 in runs/resources.md. `unit_resources.py` does not list the scan
+units yet, so it counts them with the top level. The full design was not
+placed or routed with this change.
+
 ## Not covered
 
 The sync lane's period counter and the period crossing were not timed alone;
@@ -182,3 +291,13 @@ it. One full-size run of seed 1 on 239aad1 with the new FIFO passed its 470
 crossing checks, 174 of them on `fifo.read_data` (2.1 ns against 13.3 ns),
 and its hold check. Its clk_core reached 146.37 MHz on a stub path, and the
 link clocks 141.60 and 144.99 MHz.
+
+The six-lane scan unit of the left side was not placed alone; it differs
+from the seven-lane one only in the width of its lane vectors. The paths
+between the scan unit and the lanes (tap bus, LOADN and MOVE, status) are
+inside one link clock and were timed only as the ports of each part. The
+layer FIFO's crossings are unchanged, and no full-size run was made with the
+shared scan. A pass that starts while a lane's signal is still disturbed can
+set that lane near the edge of its eye, because the taps scanned during the
+disturbance read bad. The lane may then lose alignment again and take
+another 2P + H. The per-lane search of 703a3a4 behaved the same.
