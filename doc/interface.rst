@@ -101,6 +101,16 @@ Status  Meaning
         or an address with bits 1:0 not zero
 ======  ==========================================================================
 
+The arbiter passes one whole access at a time from the host port or the table
+loader to the register file. When both wait, they take turns, and the host
+port goes first after a host-domain reset. A waiting master sees nothing of
+the other master's access, and its own access is neither refused nor timed
+out while it waits. The arbiter has no timeout of its own. It adds a cycle
+before and after every access and leaves bus_valid low for two cycles between
+two accesses. The bound of 128 host cycles counts from the cycle in which the
+register file takes the access, so a host access that meets a loader access
+ends within 2 × 128 + 4 host cycles (2.08 µs) of its request.
+
 Register map
 ------------
 
@@ -345,8 +355,10 @@ resource.
        event boundary, and the events in flight may be processed with either value. A new
        LATENCY moves the slot at once. Change them between runs, then write RUN_START.
    * - Counter read while it counts
-     - The read returns the value before or after the increment. A counter never reads
-       torn.
+     - The read counts every event whose pulse reached the host clock before the read
+       was taken, so an event that arrives with the read is counted by this read or the
+       next. A counter never reads torn. SPY_SKIPPED and the host port counters behave
+       the same.
    * - CLEAR_COUNTERS while a counter counts
      - The clear wins, and the event is not counted.
    * - CONTROL bits written together
@@ -357,17 +369,63 @@ resource.
      - No change when the next boundary agrees with the counter, otherwise the counter
        drops its phase and phases on the boundary after it.
    * - Register access during a reset of its unit
-     - Status 1, and the access never executes later.
+     - A bank or constant window write during a core reset, and a spy access other than
+       SPY_CONTROL and SPY_SELECT during an sdram reset, end with status 1 and never
+       execute later.
+   * - Configuration write while its unit is in reset
+     - LATENCY, CHI2_CUT_6, CHI2_CUT_5, DUP_SHARE and SKEW_WINDOW are held on the host
+       clock, so the write ends with status 0 and reads back at once. The core or link
+       unit takes the value when its reset ends.
+   * - Counter or lane status read while its unit is in reset
+     - Status 0. The counters keep their counts. A link domain in reset adds nothing to
+       its counters, while the frame counters go on during a core reset, RESET_FRAMES
+       among them. LANE_ALIGNED and LANE_TAPS show the lanes of a link domain in reset as
+       not aligned once its clock has run in the reset. While its clock is stopped (no
+       reference) they keep their last values.
+   * - CONTROL written while the domain it acts on is in reset
+     - CORE_RESET or LINK_RESET during their own reset restarts the 16 host cycles.
+       RUN_START or REPHASE during a link_right reset ends with status 0 but is lost when
+       it arrives before the reset ends. The counter then phases itself on the first
+       valid boundary and sets SELF_PHASED, so write RUN_START again after the reset.
+   * - MDIO command while phy_reset_n is low
+     - The frame is sent as usual. A PHY in reset does not answer, so a read returns
+       0xFFFF from the pull-up.
    * - Register access after a timeout
      - Status 1 until both halves of the crossing have been restarted, then normal. The
        timed-out access never executes.
+   * - Host access while the table loader holds the register bus
+     - The host access waits for the end of the loader's access and then runs as usual
+       (Register bus). Each master gets only its own status and read data.
+   * - Bank pattern written by the host while a table load runs
+     - The low half of a pattern waits in one register that both masters share until
+       its high half is written. A low half written by the other master in between
+       replaces it, so the pattern is written with the other master's low half. Write
+       the bank windows only while FLASH_STATUS bits 0 and 4 are clear.
    * - Flash command during a spy readout
      - The two use different resources and proceed independently, so the order is free.
    * - Flash command while the flash is busy
-     - Refused, FLASH_STATUS bit 2 set, nothing written.
+     - Refused, FLASH_STATUS bits 2 and 3 set, nothing written.
+   * - Flash command while a table load runs
+     - Refused as busy (bits 2 and 3), nothing written, and the load goes on. Write the
+       command again once bit 0 clears, as the host client does. A command written in
+       the cycle in which the load starts is accepted and runs after the load.
+   * - Table load falls due while a flash command runs or waits
+     - The command goes first. The load starts when the command has ended, and
+       FLASH_STATUS keeps the command's code and result.
+   * - Flash command while the core is in reset
+     - Runs as usual. A due table load waits with bit 4 set, and LOAD_TABLES ends at
+       once without failure and leaves the load due.
+   * - Core reset during a table load
+     - The load stops at its next window write, stays due with bit 4 set and starts
+       again from the headers once the core runs. The words already written are kept.
+   * - Host window write while a table load runs
+     - The host and the loader take the register bus one access at a time, so a word that
+       both write ends with either value. Upload through the windows only while
+       FLASH_STATUS bits 0 and 4 are clear.
    * - SPY_RELEASE while a capture is written
      - The release frees only held records. The record being written becomes held when it
-       completes.
+       completes. A capture that started while all 4,096 records were held is skipped
+       and counted in SPY_SKIPPED, even when a release frees room before it ends.
    * - SPY_SELECT of a record being overwritten
      - The window shows the words that are in the SDRAM at the moment of each read. Only
        held records are stable.

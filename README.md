@@ -10,7 +10,8 @@ correlator at a fixed latency.
 The design is described in doc/specification.rst, what you see at the ports
 and registers in doc/interface.rst, the formats of every word, frame and file
 in doc/formats.rst, and the pin, clock and reset implementation in
-doc/pins.rst. The review findings and the tests that cover them are in
+doc/pins.rst. The timing budget of every external interface is in
+doc/timing.rst. The review findings and the tests that cover them are in
 doc/design_review.rst.
 
 ## Layout
