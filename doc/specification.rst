@@ -71,9 +71,12 @@ events and starts output frames. It has a phased flag (STATUS bit 0).
   character grid moves once and breaks at most one idle character. The
   correlator's receiver realigns on the next comma, before any frame.
 
-The first event closed after the counter phases is the one that starts at the
-phasing boundary. A lane whose header came before that boundary has not been
-seen in the event's skew window, so the lane is bad in that first event only.
+The counter phases a few cycles after the phasing boundary, once the event
+number has arrived, so the event that starts at that boundary is neither
+closed nor sent. The first event closed, and the first frame sent, belong to
+the event that starts at the next boundary. A lane whose header for that event
+came before the boundary has not been seen in the event's skew window, so the
+lane is bad in that first event only.
 
 Note that a self-phased counter takes the phase of the sync lane as it is at
 that moment. If the sync lane retrained with an offset since the run was
@@ -185,7 +188,11 @@ The frame of an event starts exactly LATENCY link cycles after the period
 boundary at which its trailer ended (:doc:`formats`, Output frame). The
 longest frame is 201 characters per lane, 4.02 µs, so frames never overlap. A
 frame whose results have not reached the framer at its slot goes out empty
-with the late flag, and LATE_FRAMES counts it. The track buffer in link_right
+with the late flag, and LATE_FRAMES counts it. At grade 8 with the default
+LATENCY, every event that the counter closes reaches the framer before its
+slot, as the budget below shows, so LATE_FRAMES must stay at 0 from the first
+frame after the counter phases. An event whose results were lost in a core
+reset goes out with the reset flag instead. The track buffer in link_right
 holds the results of two events, the one on the pins and the next.
 
 Datapath rules

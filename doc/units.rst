@@ -34,7 +34,11 @@ Six first-word-fall-through FIFOs, read in the core domain. The word format is
 the core-side event stream. After a core reset, the link side writes nothing
 until the close of the event that the reset cut, then writes that event's end
 word. The stub path drops every word up to and including its first end word
-after a reset, so the first event it keeps is whole.
+after a reset. To avoid losing a whole event there, track_core puts one end
+word with both lanes bad ahead of each FIFO after a core reset, and that is
+the word the stub path drops. The event that the reset cut then closes with no
+stubs and goes out with the reset flag, and the first event after power-up is
+kept.
 
 =============================  ======  ==============================
 Signal                         Dir     Meaning

@@ -66,12 +66,35 @@ module track_core #(
     wire [8:0]   comb_count;
     wire         comb_overflow;
 
+    // Put one end word ahead of each layer's words after a core reset, for the stub path to
+    // drop in place of a real one. The link writes only whole events after a core reset, so
+    // its first end word must be kept, or the first event after power-up is lost.
+    wire [5:0]      intake_empty, intake_read;
+    wire [6*33-1:0] intake_data;
+    reg  [5:0]      filler;
+
+    always @(posedge clk)
+        if (rst_stubs)
+            filler <= 6'b111111;
+        else
+            filler <= filler & ~intake_read;
+
+    genvar layer;
+    generate
+        for (layer = 0; layer < 6; layer = layer + 1) begin : intake
+            assign intake_empty[layer] = layer_empty[layer] && !filler[layer];
+            assign intake_data[33 * layer +: 33] = filler[layer] ? {1'b1, 16'd0, 14'd0, 2'b11}
+                                                                 : layer_data[33 * layer +: 33];
+            assign layer_read[layer] = intake_read[layer] && !filler[layer];
+        end
+    endgenerate
+
     stub_path stubs (
         .clk                (clk),
         .rst                (rst_stubs),
-        .layer_empty        (layer_empty),
-        .layer_read         (layer_read),
-        .layer_data         (layer_data),
+        .layer_empty        (intake_empty),
+        .layer_read         (intake_read),
+        .layer_data         (intake_data),
         .hit_valid          (hit_valid),
         .hit_gray           (hit_gray),
         .close_valid        (close_valid),

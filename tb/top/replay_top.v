@@ -296,13 +296,16 @@ module l1tf_top (
                     frame_buffer[1][17] = ~frame_buffer[1][17];
                 if (fault == 4 && frames_sent == 2)
                     frame_buffer[words - 1][0] = ~frame_buffer[words - 1][0];
+                if (fault == 13 && frames_sent == 1)
+                    frame_buffer[0][36] = 1'b1;
                 if (reset_flag[previous_event[3:0]]) begin
                     frame_buffer[0] = {previous_event, 8'd0, 2'b01, sync_flag[previous_event[3:0]], 37'd0};
                     words = 2;
                 end else if (sync_flag[previous_event[3:0]]) begin
                     frame_buffer[0][37] = 1'b1;
                 end
-                load_slot(slot, words, f < 0 || reset_flag[previous_event[3:0]] || sync_flag[previous_event[3:0]]);
+                load_slot(slot, words, f < 0 || fault == 13 || reset_flag[previous_event[3:0]] ||
+                                       sync_flag[previous_event[3:0]]);
                 due = tick_time + latency * 8000 + (fault == 2 && frames_sent >= 3 ? 20000 : fault == 5 ? 40000 : 0);
                 frame_start[slot] = (due - GRID_SKEW + 10000) / 20000;
                 count_skip[slot] = fault == 7 && frames_sent == 2;

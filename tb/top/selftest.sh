@@ -64,6 +64,7 @@ expect_fail missing_frame +case="$case_dir" +replay_fault=6
 expect_fail uncounted_frame +case="$case_dir" +replay_fault=7
 expect_fail lane_not_aligned +case="$case_dir" +replay_fault=8
 expect_fail spurious_retrain +case="$case_dir" +replay_fault=9
+expect_fail late_flag +case="$case_dir" +replay_fault=13
 
 # The stand-in follows the specification on a core reset and a lost sync lane, with and without
 # planted faults. It has no link or host reset and never marks a lane bad, so those scenarios

@@ -866,7 +866,7 @@ module top_tb;
         for (n = 0; n < 12; n = n + 1)
             seen_lane_errors[n] = 0;
     integer    frames_received = 0, frames_good = 0, frames_bad = 0, frames_extra = 0, words_compared = 0;
-    integer    expected_next = 0, slot_errors = 0, latency_errors = 0, reported = 0;
+    integer    expected_next = 0, slot_errors = 0, latency_errors = 0, late_errors = 0, reported = 0;
     reg [63:0] first_offset;
     reg        have_offset = 1'b0;
     integer    last_frame_period = NO_PERIOD;
@@ -1053,6 +1053,12 @@ module top_tb;
                     bad = bad + 1;
                 end
                 last_frame_period = period;
+            end
+
+            // late flag, accepted only where the link domain was reset
+            if (header[36] && !(period >= 0 && allow_anything[period])) begin
+                late_errors = late_errors + 1;
+                bad = bad + 1;
             end
 
             // contents against the model
@@ -1483,7 +1489,7 @@ module top_tb;
             if (bus_status != 0 || count < seen || count > seen + slack) begin
                 $display("top_tb: counter mismatch, %0s at %h is %0d, frames seen %0d", name, address, count, seen);
                 counter_errors = counter_errors + 1;
-            end else if (count != 0) begin
+            end else if (count != 0 || name == "LATE_FRAMES") begin
                 $display("top_tb: counter %0s at %h is %0d", name, address, count);
             end
         end
@@ -1585,6 +1591,7 @@ module top_tb;
         check(frames_bad == 0 && frames_received > 0, "every frame matches the model, CRC and slot");
         check(slot_errors == 0 && frames_received > 0, "every frame keeps its slot, one per period");
         check(latency_errors == 0 && frames_received > 0, "frames start LATENCY link cycles after their boundary");
+        check(late_errors == 0 && frames_received > 0, "no frame carries the late flag");
         check(stray_characters == 0 && lane_overruns == 0, "only K28.5 between frames");
         check(code_errors == 0 && rx_aligned[0] && rx_aligned[1], "track lanes aligned, no code or disparity error");
         if (host_reset_period >= 0)
