@@ -224,7 +224,11 @@ Address                Name            Type  Reset   Content
 0x000304               FLASH_COMMAND   W             command code, see below
 0x000308               FLASH_STATUS    RO    0       bit 0 busy, bit 1 the last accepted command
                                                      failed, bit 2 the last command written was
-                                                     refused, bits 15:8 its code
+                                                     refused, bit 3 it was refused because the
+                                                     unit was busy, bit 4 a table load is due
+                                                     and waits for the core, bit 5 the last
+                                                     table load failed, bits 15:8 the code of
+                                                     the last command
 0x00030C               FLASH_LENGTH    RW    0       image length in bytes for COMMIT
 0x000310               FLASH_CRC       RW    0       CRC-32 of the image for COMMIT
 0x000314               BOOT_STATUS     RO            bits 1:0 verified, 3:2 attempt, 5:4 confirm
@@ -253,7 +257,9 @@ Code        Command         Action
 6           BOOT            fallback only: programs the attempt marker when it is erased,
                             then pulses PROGRAMN
 7           CONFIRM         operational image only: programs the confirm marker
-8           LOAD_TABLES     loads the bank and constants from the newer valid copy
+8           LOAD_TABLES     loads the bank and constants from the newer valid copy, or
+                            while the core is in reset ends at once and leaves the load
+                            due
 ==========  ==============  =============================================================
 
 READ_PAGE reads the 256 bytes from FLASH_ADDRESS on, PROGRAM_PAGE writes the
@@ -272,11 +278,15 @@ and nothing is written, in these cases:
   or finds the confirm marker not erased.
 * LOAD_TABLES runs in the fallback.
 * The code is not 1 to 8, or the unit is busy with a command, its start-up or
-  a table load.
+  a table load. Bit 3 is then set as well, and you write the command again
+  once bit 0 has cleared.
 
 A failed CRC check, read-back or busy wait sets the failed bit. The start-up
-reports in FLASH_STATUS too, with code 8 for its table load and code 0 for a
-configuration count that could not be stored. Write FLASH_BUFFER only while
+reports in FLASH_STATUS too, with code 0 for a busy wait that timed out, a
+quad enable bit that could not be set or a configuration count that could not
+be stored. The table load that the unit starts by itself reports only in bits
+4 and 5, and bit 4 stays set while the core is in reset, during which the
+unit serves commands. Write FLASH_BUFFER only while
 the unit is idle, because PROGRAM_PAGE reads the buffer while it sends the page
 and again for its read-back. Any command written during the fallback wait
 ends the wait, as a request does. BOOT_STATUS is read from the flash at
@@ -416,8 +426,10 @@ resource.
      - Runs as usual. A due table load waits with bit 4 set, and LOAD_TABLES ends at
        once without failure and leaves the load due.
    * - Core reset during a table load
-     - The load stops at its next window write, stays due with bit 4 set and starts
-       again from the headers once the core runs. The words already written are kept.
+     - The window write that meets the reset ends with status 1. When the core runs again
+       by then, as after a short CORE_RESET, the write is repeated and the load goes on.
+       Otherwise the load stops, stays due with bit 4 set and starts again from the headers
+       once the core runs. Either way every word ends with the copy's value.
    * - Host window write while a table load runs
      - The host and the loader take the register bus one access at a time, so a word that
        both write ends with either value. Upload through the windows only while

@@ -802,10 +802,11 @@ Flash interface
 ~~~~~~~~~~~~~~~
 
 The flash unit drives the flash through the bank 8 configuration pins, and
-CCLK through USRMCLK. It uses five commands of a typical 128 Mbit QSPI NOR
-flash. The codes and every timing figure of the flash below are assumed from a
-typical part's data sheet, so check them against the part fitted to the
-board.
+CCLK through USRMCLK. It uses seven commands of a 128 Mbit QSPI NOR flash.
+The codes and the status register layout follow the Winbond W25Q128FV, whose
+JEDEC identifier EF4018 the testbench flash reports, and every timing figure of
+the flash below is assumed from a typical part's data sheet, so check both
+against the part fitted to the board.
 
 ======  =======================  ==============================================
 Code    Command                  Use
@@ -817,13 +818,37 @@ Code    Command                  Use
                                  data on D0 to D3
 0x02    page program             command, address and 1 to 256 bytes on D0
 0xD8    64 KB block erase        command and address on D0
+0x35    read status register 2   bit 1 quad enable (QE), at start-up only
+0x31    write status register 2  one byte on D0, at start-up only, after write
+                                 enable
 ======  =======================  ==============================================
 
-The quad read needs the non-volatile quad enable bit of the flash, which is
-assumed to be set when the board is built. The unit drives D2 and D3 high
-during single-bit commands, so they also act as inactive WP# and HOLD#. After
-write enable the unit checks the write enable latch, and a flash that does not
-set it fails the command at once.
+The quad read needs the quad enable bit, which the W25Q128FV keeps as a
+non-volatile bit 1 of status register 2. While it is clear, D2 and D3 are the
+WP# and HOLD# inputs and the quad commands do not work. This is stated in the
+data sheet ("W25Q128FV 3V 128M-bit Serial Flash Memory with Dual/Quad SPI &
+QPI", sections 7.1.10 "Quad Enable (QE)", 8.2.4 "Read Status Register-1 (05h),
+Status Register-2 (35h) & Status Register-3 (15h)" and 8.2.5 "Write Status
+Register-1 (01h), Status Register-2 (31h) & Status Register-3 (11h)").
+
+The flash unit sets the bit itself at start-up, before its first quad read,
+rather than leaving it to a factory step of the host client. The factory
+sector with the board's addresses is read with quad reads before the host
+port answers, so with QE clear a factory step could only reach the board at
+its default addresses, and a flash replaced or written by a programmer would
+go unnoticed until then. After the start-up poll the unit reads status
+register 2. When QE is clear it sends write enable, checks the write enable
+latch, writes status register 2 back with bit 1 set, polls the busy bit and
+reads status register 2 again. The other bits are written back as read,
+because the security register lock bits in it are one-time programmable. A
+set bit is never written again, so the non-volatile write happens once in the
+life of a part. When QE still reads clear, FLASH_STATUS bit 1 is set with code
+0, the start-up goes on, and its quad reads return wrong data, so the board
+comes up at its default addresses.
+
+The unit drives D2 and D3 high during single-bit commands, so they also act
+as inactive WP# and HOLD#. After write enable the unit checks the write enable
+latch, and a flash that does not set it fails the command at once.
 
 CCLK is the host clock divided by four, 31.25 MHz. Each bit takes four host
 cycles. CCLK falls with the new output bit and rises two host cycles later,
@@ -859,13 +884,22 @@ command with FLASH_STATUS bit 1. A quad read takes 13 host cycles per byte, so
 COMMIT checks a 4 MB image in about 0.45 s and one table copy of the full bank
 and constants (180,240 bytes) in about 19 ms.
 
+The flash serves one sequence at a time: a start-up step, a host command or
+the table load. When a host command and the table load meet, the command that
+runs or has been accepted goes first and the load waits for it, while a
+command written during the load is refused with FLASH_STATUS bits 2 and 3 and
+writes nothing (Table loading). A full table load reads both copies and the
+chosen one again, about 57 ms of quad reads, and adds one window write per
+word, and the unit is busy for all of it.
+
 Start-up
 ~~~~~~~~
 
 Both images run the same steps before their host port answers:
 
 1. The unit reads the status register until a program or erase that a reset
-   cut has finished, for at most 3 s.
+   cut has finished, for at most 3 s. It then sets the quad enable bit when
+   it is clear (Flash interface).
 2. It reads the factory sector. When the sector is erased, or its magic word
    or CRC is wrong, the unit uses the MAC address 02:4C:31:54:46:00 and the IP
    address 192.168.1.254, so the board can still be reached. Every board with
@@ -873,8 +907,8 @@ Both images run the same steps before their host port answers:
    the host on its own.
 3. It advances the configuration count and raises identity_valid.
 4. It reads the boot record into BOOT_STATUS.
-5. The operational image loads the tables, and the fallback starts its 10 s
-   wait. A request that arrives after identity_valid has risen but before the
+5. The operational image loads the tables once the core runs (Table
+   loading), and the fallback starts its 10 s wait. A request that arrives after identity_valid has risen but before the
    wait has started keeps the fallback too.
 
 A host-domain reset repeats steps 1 and 4, and a table load that had not
@@ -898,20 +932,42 @@ same steps and ends with count_done.
 Table loading
 ~~~~~~~~~~~~~
 
-The operational image loads the bank and constants at start-up and on
-LOAD_TABLES. The unit checks the header and the CRC-32 of both copies, reads
-the valid copy with the higher sequence number again (copy A when the numbers
-are equal) and writes each word through the memory windows over its
-loader_bus port. A write that ends with status 1 or 2 is repeated after 255
-host cycles, so the load waits while the core is in reset. Status 3, a block
-outside the windows or a block that runs past the end of the copy fails the
-load with FLASH_STATUS code 8 and bit 1. When neither copy is valid nothing is
-written, and the core keeps the tables it was built with.
+The operational image loads the bank and constants once after configuration
+and on LOAD_TABLES. The unit checks the header and the CRC-32 of both copies,
+reads the valid copy with the higher sequence number again (copy A when the
+numbers are equal) and writes each word through the memory windows over its
+loader_bus port. When neither copy is valid nothing is written, and the core
+keeps the tables it was built with. Status 3, a block outside the windows or
+a block that runs past the end of the copy also ends the load. Either failure
+sets FLASH_STATUS bit 5, which the next load that ends clears.
 
-Note that the unit stays busy while it waits for the core, and flash commands
-are refused until the core leaves reset. An operational image that starts
-without the backplane reference therefore cannot be confirmed, and the next
-power-up stays in the fallback.
+The load needs a running core, and the unit sees the core as running when
+the core PLL is locked, the reference is present and no CORE_RESET is held
+(core_ready). While the core is in reset a due load waits and FLASH_STATUS
+bit 4 is set, but the unit is idle and serves every flash command, so a
+field update and CONFIRM never depend on the backplane reference. The load
+starts as soon as the core runs and no command is running or accepted. A
+command that runs or has been accepted goes first, and the load follows when
+it ends. A command written while the load runs is refused as busy (Flash
+interface).
+
+A window write that ends with status 1 or 2 while the core runs is repeated
+after 255 host cycles, because the register crossing restarts for a few
+cycles after a short core reset and a timed-out write never executes. A write
+that ends with status 1 or 2 while the core is in reset cuts the load. The
+load then stays due and starts again from the headers once the core runs. The
+words written before the cut stay in the core, which a core reset does not
+clear, and are written again with the same values. A load that
+has ended is not repeated after a later core reset, because the core keeps
+its bank and constants through it (Resets).
+
+The automatic load reports only in bits 4 and 5, so the code and bits 1 to 3
+of FLASH_STATUS keep the outcome of the last command written by the host.
+LOAD_TABLES reports like any other command. When the core is in reset it ends
+at once without failure, sets bit 4 and leaves the load to start when the
+core runs. A LOAD_TABLES that a core reset cuts ends the same way. A host
+that must know the tables are loaded polls FLASH_STATUS until bits 0 and 4
+are clear and then checks bit 5.
 
 Resets during a flash write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -945,13 +1001,16 @@ DEFAULT_IP          see above    address used without a valid factory sector
 The unit testbench sets TICK_CYCLES to 100, which shortens the fallback wait to
 20,000 host cycles and the busy limit to 100,000.
 
-You run the unit tests with ``make flash-test``. They lint the four modules,
-run 29 scenarios of ``tb/flash/flash_unit_tb.v`` against a behavioural flash
-stand-in that checks the command protocol, plant twelve faults in copies of
+You run the unit tests with ``make flash-test``. They lint the three modules,
+run 33 scenarios of ``tb/flash/flash_unit_tb.v`` against a behavioural flash
+stand-in that checks the command protocol, plant sixteen faults in copies of
 the unit and check that a scenario catches each one, and run the pytest tests
 of the flash contents. The scenarios cover every command and refusal, COMMIT with
 a good and a bad CRC, the table load with either copy newer, a torn copy, both
-copies invalid and a core in reset, the configuration count with a torn word
+copies invalid, a core that answers status 1 for a few writes, a core held in
+reset from configuration with commands served meanwhile, a load cut by a core
+reset, a command meeting a load either way, a flash with QE clear and one whose
+QE cannot be set, the configuration count with a torn word
 and a full sector, the fallback wait with and without a request, the four boot
 selection cases, failing and unconfigurable images over power cycles,
 host-domain resets during a page program, and buffer reads while a page is

@@ -2,7 +2,8 @@
 
 FLASH_BUILD := build/flash
 FLASH_RTL    = $(sort $(wildcard rtl/flash/*.v))
-FLASH_TOPS  := flash_unit flash_qspi flash_access flash_crc32
+FLASH_SHARED := rtl/top/crc32_byte.v
+FLASH_TOPS  := flash_unit flash_qspi flash_access
 
 .PHONY: flash-test flash-lint flash-bench flash-faults flash-pytest flash-test-full flash-ooc
 test: flash-test
@@ -15,7 +16,7 @@ flash-lint:
 	for top in $(FLASH_TOPS); do \
 	    echo "flash-lint: $$top"; \
 	    if verilator --lint-only -Wall --timescale 1ps/1fs --top-module $$top tb/flash/lint.vlt \
-	        -y rtl/flash -y rtl/top/sim rtl/flash/$$top.v; \
+	        -y rtl/flash -y rtl/top -y rtl/top/sim rtl/flash/$$top.v; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -41,7 +42,7 @@ flash-test-full:
 FLASH_SEEDS ?= 1 2
 flash-ooc:
 	@mkdir -p $(FLASH_BUILD)/ooc
-	TMPDIR=/tmp yosys -q -l $(FLASH_BUILD)/ooc/synth.log -p "read_verilog -DSYNTHESIS $(FLASH_RTL); \
+	TMPDIR=/tmp yosys -q -l $(FLASH_BUILD)/ooc/synth.log -p "read_verilog -DSYNTHESIS $(FLASH_RTL) $(FLASH_SHARED); \
 	    synth_ecp5 -nowidelut -top flash_unit -json $(FLASH_BUILD)/ooc/flash_unit.json"
 	@awk '/=== design hierarchy ===/ {n = 0; next} {line[++n] = $$0} END {for (i = 1; i <= n; i++) \
 	    if (line[i] ~ /^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C|PFUMX|L6MUX21)$$/) print line[i]}' \

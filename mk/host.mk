@@ -2,7 +2,7 @@
 
 HOST_BUILD   := build/host
 HOST_RTL      = $(sort $(wildcard rtl/host/*.v))
-HOST_SUPPORT := rtl/top/reset_sync.v rtl/top/sync_bit.v
+HOST_SUPPORT := rtl/top/reset_sync.v rtl/top/sync_bit.v rtl/top/crc32_byte.v
 HOST_SEED    ?= 1
 HOST_SEEDS   ?= 1 2 3 4
 

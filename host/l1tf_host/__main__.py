@@ -83,7 +83,10 @@ def run(client, args):
         print(f"{client.upload_constants(args.constants)} constants written")
     elif args.command == "tables":
         target, sequence = client.update_tables(args.bank, args.constants, progress=print)
-        print(f"copy at {target:06x} with sequence {sequence} written and loaded")
+        if client.read(client_module.FLASH_STATUS) & client_module.FLASH_TABLES_DUE:
+            print(f"copy at {target:06x} with sequence {sequence} written, loaded once the core leaves reset")
+        else:
+            print(f"copy at {target:06x} with sequence {sequence} written and loaded")
     elif args.command == "spy":
         for index, word in enumerate(client.spy_record(args.index)):
             print(f"{index:4d} {word:08x}")

@@ -40,6 +40,14 @@ BOOT = 6
 CONFIRM = 7
 LOAD_TABLES = 8
 
+# FLASH_STATUS bits
+FLASH_BUSY = 1 << 0
+FLASH_FAILED = 1 << 1
+FLASH_REFUSED = 1 << 2
+FLASH_REFUSED_BUSY = 1 << 3
+FLASH_TABLES_DUE = 1 << 4
+FLASH_TABLES_FAILED = 1 << 5
+
 FLASH_PAGE = flash_image.PAGE_SIZE
 FLASH_SECTOR = flash_image.SECTOR_SIZE
 IMAGE_SLOT = flash_image.SLOT_BASE
@@ -212,33 +220,50 @@ class Client:
 
     # flash
 
+    def _flash_run(self, operations, name, attempts=100000, busy_retries=8):
+        """Run the operations that end with a flash command once the unit is idle, and return
+        FLASH_STATUS when it is idle again. A table load can start by itself between the two,
+        when the core leaves reset, and a command refused only because the unit was busy wrote
+        nothing, so it is written again."""
+        for _ in range(busy_retries + 1):
+            self.poll(FLASH_STATUS, FLASH_BUSY, 0, attempts)
+            self.run(operations)
+            status = self.poll(FLASH_STATUS, FLASH_BUSY, 0, attempts)
+            if status & (FLASH_REFUSED | FLASH_REFUSED_BUSY) != FLASH_REFUSED | FLASH_REFUSED_BUSY:
+                break
+            self.log(f"{name} refused while the flash unit was busy, writing it again")
+        if status & FLASH_REFUSED:
+            raise FlashError(f"{name} refused, FLASH_STATUS {status:#x}")
+        if status & FLASH_FAILED:
+            raise FlashError(f"{name} failed, FLASH_STATUS {status:#x}")
+        return status
+
     def flash_command(self, command, address=None, attempts=100000):
-        # Wait for the unit to be idle, because a command that arrives while it is busy, for
-        # example still loading the tables after a start, is refused.
-        self.poll(FLASH_STATUS, 1, 0, attempts)
         operations = []
         if address is not None:
             operations.append(protocol.write(FLASH_ADDRESS, address))
         operations.append(protocol.write(FLASH_COMMAND, command))
-        self.run(operations)
-        status = self.poll(FLASH_STATUS, 1, 0, attempts)
-        if status & 4:
-            raise FlashError(f"command {command} refused, FLASH_STATUS {status:#x}")
-        if status & 2:
-            raise FlashError(f"command {command} failed, FLASH_STATUS {status:#x}")
-        return status
+        return self._flash_run(operations, f"command {command}", attempts)
 
     def flash_program(self, address, data):
         """Program whole pages through FLASH_BUFFER, each with its own command."""
         for offset in range(0, len(data), FLASH_PAGE):
             page = bytes(data[offset:offset + FLASH_PAGE]).ljust(FLASH_PAGE, b"\xff")
             words = [int.from_bytes(page[i:i + 4], "big") for i in range(0, FLASH_PAGE, 4)]
-            self.run([protocol.block_write(FLASH_BUFFER, words),
-                      protocol.write(FLASH_ADDRESS, address + offset),
-                      protocol.write(FLASH_COMMAND, PROGRAM_PAGE)])
-            status = self.poll(FLASH_STATUS, 1, 0)
-            if status & 6:
-                raise FlashError(f"page {address + offset:#08x}, FLASH_STATUS {status:#x}")
+            self._flash_run([protocol.block_write(FLASH_BUFFER, words),
+                             protocol.write(FLASH_ADDRESS, address + offset),
+                             protocol.write(FLASH_COMMAND, PROGRAM_PAGE)], f"page {address + offset:#08x}")
+
+    def wait_tables(self, attempts=100000):
+        """Wait until no table load runs or is due, and return FLASH_STATUS. A load stays due
+        while the core is in reset, so this waits for the core too."""
+        for _ in range(attempts):
+            status = self.read(FLASH_STATUS)
+            if not status & (FLASH_BUSY | FLASH_TABLES_DUE):
+                if status & FLASH_TABLES_FAILED:
+                    raise FlashError(f"table load failed, FLASH_STATUS {status:#x}")
+                return status
+        raise TimeoutError("the table load did not end")
 
     def flash_read(self, address, length):
         data = b""
@@ -281,11 +306,17 @@ class Client:
         return self.read(BOOT_STATUS)
 
     def update_tables(self, bank_path, constants_path, progress=None):
-        """Program a new bank and constant copy over the older one and load it. The copy in
-        use is judged by the headers alone: the valid magic with the higher sequence number."""
-        report = progress or self.log
+        """Program a new bank and constant copy over the older one and load it."""
         bank = flash_image.read_model_file(bank_path, 14)
         constants = flash_image.read_model_file(constants_path, 5)
+        return self.update_table_blocks(flash_image.table_blocks(bank, constants), progress)
+
+    def update_table_blocks(self, blocks, progress=None):
+        """Program window blocks as a new table copy over the older one and send LOAD_TABLES.
+        The copy in use is judged by the headers alone: the valid magic with the higher
+        sequence number. While the core is in reset the load stays due, and wait_tables()
+        waits for it."""
+        report = progress or self.log
         headers = {}
         for base in (flash_image.COPY_A_BASE, flash_image.COPY_B_BASE):
             magic, sequence = flash_image.words(self.flash_read(base, 8))
@@ -294,7 +325,7 @@ class Client:
                       key=lambda base: headers[base], default=None)
         target = flash_image.COPY_B_BASE if current == flash_image.COPY_A_BASE else flash_image.COPY_A_BASE
         sequence = (headers[current] + 1) & 0xFFFFFFFF if current is not None else 1
-        data = flash_image.table_copy(flash_image.table_blocks(bank, constants), sequence)
+        data = flash_image.table_copy(blocks, sequence)
 
         # Program the body first and the header page last, so a cut update leaves no valid header.
         report(f"writing table copy at {target:#08x}, sequence {sequence}")
@@ -302,5 +333,7 @@ class Client:
         self.flash_program(target + FLASH_PAGE, data[FLASH_PAGE:])
         self.flash_program(target, data[:FLASH_PAGE])
         report("loading the tables")
-        self.flash_command(LOAD_TABLES)
+        status = self.flash_command(LOAD_TABLES)
+        if status & FLASH_TABLES_DUE:
+            report("the core is in reset, the tables load when it leaves reset")
         return target, sequence

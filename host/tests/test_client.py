@@ -198,3 +198,34 @@ def test_table_update_writes_the_older_copy_header_last(tmp_path):
     assert flash_image.check_copy(region)[0] == 6
     assert flash_image.select_copy(bytes(board.flash.get(0x800000 + n, 0xFF) for n in range(0x100000)),
                                    region) == "B"
+
+
+def test_flash_command_refused_while_busy_is_written_again():
+    board = FlashBoard()
+    refusals = [1]
+    plain = board.access
+
+    def access(write, address, value=0):
+        result = plain(write, address, value)
+        if write and address == client_module.FLASH_COMMAND and refusals:
+            refusals.pop()
+            board.registers[client_module.FLASH_STATUS] = value << 8 | client_module.FLASH_REFUSED \
+                | client_module.FLASH_REFUSED_BUSY
+        return result
+
+    board.access = access
+    client = Client(BoardTransport(board), timeout=0.01, retries=1)
+    status = client.flash_command(client_module.READ_PAGE, 0x800000)
+    assert status & 0xFF == 0
+    assert [code for code, _ in board.commands] == [client_module.READ_PAGE] * 2
+
+
+def test_wait_tables_waits_for_a_due_load_and_reports_its_failure():
+    board = FlashBoard()
+    states = [client_module.FLASH_TABLES_DUE, client_module.FLASH_BUSY, client_module.FLASH_TABLES_FAILED]
+    board.access = lambda write, address, value=0: (
+        (0, states.pop(0) if len(states) > 1 else states[0]) if address == client_module.FLASH_STATUS and not write
+        else Board.access(board, write, address, value))
+    client = Client(BoardTransport(board), timeout=0.01, retries=1)
+    with pytest.raises(client_module.FlashError, match="table load failed"):
+        client.wait_tables()

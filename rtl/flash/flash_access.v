@@ -56,6 +56,9 @@ module flash_access #(
     localparam [7:0] CMD_QUAD_READ    = 8'h6B;
     localparam [7:0] CMD_PAGE_PROGRAM = 8'h02;
     localparam [7:0] CMD_SECTOR_ERASE = 8'hD8;
+    localparam [7:0] CMD_READ_STATUS_2  = 8'h35;
+    localparam [7:0] CMD_WRITE_STATUS_2 = 8'h31;
+    localparam [7:0] QUAD_ENABLE        = 8'h02;
 
     localparam [4:0] S_IDLE         = 5'd0;
     localparam [4:0] S_WREN_SELECT  = 5'd1;
@@ -78,6 +81,11 @@ module flash_access #(
     localparam [4:0] S_POLL_SEND    = 5'd18;
     localparam [4:0] S_POLL_RECEIVE = 5'd19;
     localparam [4:0] S_POLL_END     = 5'd20;
+    localparam [4:0] S_QE_SELECT    = 5'd21;
+    localparam [4:0] S_QE_SEND      = 5'd22;
+    localparam [4:0] S_QE_RECEIVE   = 5'd23;
+    localparam [4:0] S_QE_END       = 5'd24;
+    localparam [4:0] S_QE_WRITE     = 5'd25;
 
     reg [4:0]  state;
     reg        issued;
@@ -89,6 +97,8 @@ module flash_access #(
     reg [11:0] poll_timer;
     reg        failed;
     reg        remaining_zero, remaining_one;
+    reg  [7:0] status_2;
+    reg        quad_written;
 
     // Issue the operation of the state once, and tell when it has ended
     wire step = issued && op_done;
@@ -128,13 +138,14 @@ module flash_access #(
                         failed        <= 1'b0;
                         program_index <= 8'd0;
                         poll_timer    <= BUSY_TICKS;
+                        quad_written  <= 1'b0;
                         state <= access_kind == KIND_READ ? S_CMD_SELECT
                                : access_kind == KIND_POLL ? S_POLL_SELECT : S_WREN_SELECT;
                     end
                 end
 
                 // write enable, then check that the flash took it
-                S_WREN_SELECT, S_WEL_SELECT, S_CMD_SELECT, S_POLL_SELECT: begin
+                S_WREN_SELECT, S_WEL_SELECT, S_CMD_SELECT, S_POLL_SELECT, S_QE_SELECT: begin
                     if (!issued && !op_start && op_idle) begin
                         op_start <= 1'b1;
                         op_kind  <= OP_SELECT;
@@ -142,7 +153,8 @@ module flash_access #(
                     if (step)
                         state <= state == S_WREN_SELECT ? S_WREN_SEND
                                : state == S_WEL_SELECT ? S_WEL_SEND
-                               : state == S_CMD_SELECT ? S_CMD_SEND : S_POLL_SEND;
+                               : state == S_CMD_SELECT ? S_CMD_SEND
+                               : state == S_QE_SELECT ? S_QE_SEND : S_POLL_SEND;
                 end
 
                 S_WREN_SEND, S_WEL_SEND, S_POLL_SEND: begin
@@ -196,11 +208,26 @@ module flash_access #(
                         op_start <= 1'b1;
                         op_kind  <= OP_SEND;
                         op_byte  <= kind == KIND_READ ? CMD_QUAD_READ
-                                  : kind == KIND_ERASE ? CMD_SECTOR_ERASE : CMD_PAGE_PROGRAM;
+                                  : kind == KIND_ERASE ? CMD_SECTOR_ERASE
+                                  : kind == KIND_POLL ? CMD_WRITE_STATUS_2 : CMD_PAGE_PROGRAM;
                     end
                     if (step) begin
                         address_bytes <= 2'd2;
-                        state         <= S_ADDRESS;
+                        state         <= kind == KIND_POLL ? S_QE_WRITE : S_ADDRESS;
+                    end
+                end
+
+                // Write status register 2 back with QE set. Its lock bits are one-time
+                // programmable, so every other bit keeps the value just read.
+                S_QE_WRITE: begin
+                    if (!issued && !op_start) begin
+                        op_start <= 1'b1;
+                        op_kind  <= OP_SEND;
+                        op_byte  <= status_2 | QUAD_ENABLE;
+                    end
+                    if (step) begin
+                        quad_written <= 1'b1;
+                        state        <= S_CMD_END;
                     end
                 end
 
@@ -311,9 +338,52 @@ module flash_access #(
                         op_kind  <= OP_DESELECT;
                     end
                     if (step) begin
-                        access_done   <= 1'b1;
-                        access_failed <= failed;
-                        state         <= S_IDLE;
+                        if (kind == KIND_POLL && !failed) begin
+                            state <= S_QE_SELECT;
+                        end else begin
+                            access_done   <= 1'b1;
+                            access_failed <= failed;
+                            state         <= S_IDLE;
+                        end
+                    end
+                end
+
+                // after the start-up poll, check the quad enable bit and set it once
+                S_QE_SEND: begin
+                    if (!issued && !op_start) begin
+                        op_start <= 1'b1;
+                        op_kind  <= OP_SEND;
+                        op_byte  <= CMD_READ_STATUS_2;
+                    end
+                    if (step)
+                        state <= S_QE_RECEIVE;
+                end
+
+                S_QE_RECEIVE: begin
+                    if (!issued && !op_start) begin
+                        op_start <= 1'b1;
+                        op_kind  <= OP_RECEIVE;
+                        op_byte  <= 8'd0;
+                    end
+                    if (step) begin
+                        status_2 <= op_result;
+                        state    <= S_QE_END;
+                    end
+                end
+
+                S_QE_END: begin
+                    if (!issued && !op_start) begin
+                        op_start <= 1'b1;
+                        op_kind  <= OP_DESELECT;
+                    end
+                    if (step) begin
+                        if (status_2[1] || quad_written) begin
+                            access_done   <= 1'b1;
+                            access_failed <= !status_2[1];
+                            state         <= S_IDLE;
+                        end else begin
+                            state <= S_WREN_SELECT;
+                        end
                     end
                 end
 

@@ -35,6 +35,7 @@ module flash_unit #(
     input  wire [31:0] loader_bus_read_data,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [1:0]  loader_bus_status,
+    input  wire        core_ready,
 
     // host port
     output reg         identity_valid,
@@ -289,8 +290,10 @@ module flash_unit #(
     );
 
     // Kept through a host-domain reset, so the reset neither advances the configuration
-    // count again nor restarts the fallback wait after a host has reached the board.
-    reg        tables_done;
+    // count again nor restarts the fallback wait after a host has reached the board, and a
+    // table load that had not ended stays due.
+    reg        tables_due;
+    reg        table_failed;
     reg        wait_done;
     reg        wait_expired;
     initial begin
@@ -298,7 +301,8 @@ module flash_unit #(
         mac_address    = DEFAULT_MAC;
         ip_address     = DEFAULT_IP;
         config_count   = 16'd0;
-        tables_done    = 1'b0;
+        tables_due     = OPERATIONAL != 0;
+        table_failed   = 1'b0;
         wait_done      = 1'b0;
         wait_expired   = 1'b0;
     end
@@ -366,6 +370,7 @@ module flash_unit #(
     reg  [7:0]  last_code;
     reg         last_failed;
     reg         last_refused;
+    reg         refused_busy;
     reg         command_pending;
     reg  [8:1]  command_is;
     reg  [23:0] command_address;
@@ -378,7 +383,7 @@ module flash_unit #(
     reg         waiting;
     reg  [13:0] wait_timer;
 
-    reg  command_taken, refuse_taken;
+    reg  command_taken, refuse_taken, busy_taken;
     reg  [7:0] code_taken;
     reg  engine_busy;
     always @(posedge clk)
@@ -429,7 +434,8 @@ module flash_unit #(
         read_value = 32'd0;
         case (offset)
             9'h0C0: read_value = {8'd0, address_register};
-            9'h0C2: read_value = {16'd0, last_code, 5'd0, last_refused, last_failed, engine_busy};
+            9'h0C2: read_value = {16'd0, last_code, 2'd0, table_failed, tables_due, refused_busy,
+                                  last_refused, last_failed, engine_busy};
             9'h0C3: read_value = length_register;
             9'h0C4: read_value = crc_register;
             9'h0C5: read_value = {23'd0, wait_expired, 2'd0, confirm_state, attempt_state,
@@ -455,7 +461,7 @@ module flash_unit #(
     wire take_access = flash_valid && !flash_ready && !answer_pending && !answer_wait
                        && !answer_stage;
     wire take_command = take_access && flash_write && is_command;
-    reg  set_failed, end_command, report_tables;
+    reg  set_failed, end_command;
 
     always @(posedge clk) begin
         flash_ready <= 1'b0;
@@ -472,6 +478,7 @@ module flash_unit #(
             last_code        <= 8'd0;
             last_failed      <= 1'b0;
             last_refused     <= 1'b0;
+            refused_busy     <= 1'b0;
             flash_status     <= STATUS_OK;
             flash_read_data  <= 32'd0;
         end else begin
@@ -505,10 +512,12 @@ module flash_unit #(
             // the refusal is decided in the first cycle and takes effect in the second
             command_taken <= take_command;
             refuse_taken  <= refuse;
+            busy_taken    <= engine_busy;
             code_taken    <= code;
             if (command_taken) begin
                 last_code    <= code_taken;
                 last_refused <= refuse_taken;
+                refused_busy <= refuse_taken && busy_taken;
                 if (!refuse_taken) begin
                     command_pending <= 1'b1;
                     command_is      <= 8'd1 << (code_taken[2:0] - 3'd1);
@@ -519,10 +528,6 @@ module flash_unit #(
                 end
             end
 
-            if (report_tables) begin
-                last_code   <= CODE_LOAD_TABLES;
-                last_failed <= 1'b0;
-            end
             if (end_command)
                 command_pending <= 1'b0;
             if (set_failed)
@@ -581,6 +586,8 @@ module flash_unit #(
     reg  [23:0] load_address;
     reg  [15:0] load_count;
     reg         load_failed;
+    reg         load_cut;
+    reg         core_running;
     reg         bus_active;
     reg  [7:0]  retry_timer;
     reg         small_source;
@@ -600,10 +607,10 @@ module flash_unit #(
     reg  [15:0] next_count;
 
     wire [31:0] crc_next;
-    flash_crc32 crc_step (
-        .crc  (crc),
-        .data (read_byte),
-        .next (crc_next)
+    crc32_byte crc_step (
+        .crc_in  (crc),
+        .data    (read_byte),
+        .crc_out (crc_next)
     );
 
     wire [31:0] full_word = {word_shift[23:0], read_byte};
@@ -670,6 +677,9 @@ module flash_unit #(
     wire [7:0]  small_byte = small_value[63 - 8 * source_index[2:0] -: 8];
 
     assign loader_bus_write = 1'b1;
+
+    always @(posedge clk)
+        core_running <= core_ready;
 
     always @(posedge clk) begin
         read_ready          <= 1'b0;
@@ -756,6 +766,7 @@ module flash_unit #(
             byte_count       <= 24'd0;
             compare_failed   <= 1'b0;
             load_failed      <= 1'b0;
+            load_cut         <= 1'b0;
             load_phase       <= 2'd0;
             verified_state   <= MARKER_ERASED;
             attempt_state    <= MARKER_ERASED;
@@ -767,6 +778,7 @@ module flash_unit #(
             read_abort     <= 1'b0;
             compare_failed <= 1'b0;
             load_failed    <= 1'b0;
+            load_cut       <= 1'b0;
             load_phase     <= 2'd0;
             if (crc_start)
                 crc <= 32'hFFFF_FFFF;
@@ -824,8 +836,9 @@ module flash_unit #(
                 endcase
             end
         end else if (bus_active) begin
-            // Status 1 and 2 are retried after a pause, because the core can be in reset
-            // and a timed-out write never executes
+            // Status 1 and 2 are retried after a pause while the core runs, because the
+            // crossing restarts after a short reset and a timed-out write never executes. A
+            // core held in reset cuts the load, which starts again once the core runs.
             if (loader_bus_ready) begin
                 loader_bus_valid <= 1'b0;
                 bus_active       <= 1'b0;
@@ -838,6 +851,10 @@ module flash_unit #(
                         load_phase <= 2'd0;
                 end else if (loader_bus_status == STATUS_BAD_ADDRESS) begin
                     load_failed <= 1'b1;
+                    read_abort  <= 1'b1;
+                    read_ready  <= 1'b1;
+                end else if (!core_running) begin
+                    load_cut    <= 1'b1;
                     read_abort  <= 1'b1;
                     read_ready  <= 1'b1;
                 end else begin
@@ -1103,7 +1120,6 @@ module flash_unit #(
         start_wait   <= 1'b0;
         use_defaults <= 1'b0;
         take_wait    <= 1'b0;
-        report_tables <= 1'b0;
         take_count   <= 1'b0;
         count_done   <= 1'b0;
         end_command  <= 1'b0;
@@ -1121,6 +1137,8 @@ module flash_unit #(
                 end
 
                 E_IDENTITY: begin
+                    if (access_error)
+                        set_failed <= 1'b1;
                     if (identity_valid) begin
                         state <= E_STARTUP_RECORD;
                     end else begin
@@ -1144,11 +1162,12 @@ module flash_unit #(
                     state        <= R_BEGIN;
                 end
 
+                // Go straight on to a due load while the core runs, so the busy bit shows no
+                // gap between the start-up and the load
                 E_STARTUP_TABLES: begin
-                    if (OPERATIONAL != 0 && !tables_done) begin
-                        report_tables <= 1'b1;
-                        after_tables  <= TABLES_TO_E_TABLES_DONE;
-                        state         <= T_BEGIN;
+                    if (OPERATIONAL != 0 && tables_due && core_running) begin
+                        after_tables <= TABLES_TO_E_TABLES_DONE;
+                        state        <= T_BEGIN;
                     end else begin
                         if (OPERATIONAL == 0 && !wait_done)
                             start_wait <= 1'b1;
@@ -1157,11 +1176,11 @@ module flash_unit #(
                 end
 
                 E_TABLES_DONE: begin
-                    tables_done <= 1'b1;
-                    state       <= E_IDLE;
+                    state <= E_IDLE;
                 end
 
-                // take commands first, then count requests, then the end of the wait
+                // take commands first, then count requests, a due table load once the core
+                // runs, then the end of the wait
                 E_IDLE: begin
                     if (command_pending) begin
                         state <= E_COMMAND;
@@ -1169,6 +1188,9 @@ module flash_unit #(
                         take_count  <= 1'b1;
                         after_count <= COUNT_TO_E_COUNT_DONE;
                         state       <= C_BEGIN;
+                    end else if (OPERATIONAL != 0 && tables_due && core_running) begin
+                        after_tables <= TABLES_TO_E_TABLES_DONE;
+                        state        <= T_BEGIN;
                     end else if (wait_over) begin
                         take_wait <= 1'b1;
                         state     <= E_WAIT_END;
@@ -1210,9 +1232,12 @@ module flash_unit #(
                         write_length  <= 9'd4;
                         after_write   <= WRITE_TO_E_WRITE_END;
                         state         <= W_BEGIN;
-                    end else begin
+                    end else if (core_running) begin
                         after_tables <= TABLES_TO_E_DONE;
                         state        <= T_BEGIN;
+                    end else begin
+                        tables_due <= 1'b1;
+                        state      <= E_DONE;
                     end
                 end
 
@@ -1581,14 +1606,21 @@ module flash_unit #(
                         table_copy <= 1'b0;
                         start(L_LOAD);
                     end else begin
-                        set_failed <= 1'b1;
-                        state      <= tables_return(after_tables);
+                        tables_due   <= 1'b0;
+                        table_failed <= 1'b1;
+                        set_failed   <= after_tables == TABLES_TO_E_DONE;
+                        state        <= tables_return(after_tables);
                     end
                 end
 
+                // a load cut by a core reset stays due and reports nothing
                 T_LOAD_END: begin
-                    if (access_error || load_failed || load_phase != 2'd0)
-                        set_failed <= 1'b1;
+                    tables_due <= load_cut;
+                    if (!load_cut) begin
+                        table_failed <= access_error || load_failed || load_phase != 2'd0;
+                        if (access_error || load_failed || load_phase != 2'd0)
+                            set_failed <= after_tables == TABLES_TO_E_DONE;
+                    end
                     state <= tables_return(after_tables);
                 end
 

@@ -71,7 +71,7 @@ module host_rgmii_rx (
     reg [31:0] crc;
     wire [31:0] crc_next;
 
-    host_crc32 frame_crc (
+    crc32_byte frame_crc (
         .crc_in  (crc),
         .data    (data),
         .crc_out (crc_next)

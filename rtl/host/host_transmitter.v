@@ -177,7 +177,7 @@ module host_transmitter (
     // A byte takes three stages: header and payload candidates, then the chosen byte in pipe,
     // then the pins and the CRC. This keeps the header multiplexer, the choice and the CRC in
     // separate cycles.
-    host_crc32 frame_crc (
+    crc32_byte frame_crc (
         .crc_in  (crc),
         .data    (pipe),
         .crc_out (crc_next)

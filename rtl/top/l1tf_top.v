@@ -305,6 +305,7 @@ module l1tf_top #(
         .loader_bus_ready      (loader_bus_ready),
         .loader_bus_read_data  (loader_bus_read_data),
         .loader_bus_status     (loader_bus_status),
+        .core_ready            (core_locked && reference_present && !core_reset_request),
         .identity_valid        (identity_valid),
         .mac_address           (mac_address),
         .ip_address            (ip_address),

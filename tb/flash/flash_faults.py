@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Plants faults in copies of the flash unit and checks that the testbench catches each one"""
+import argparse
 import concurrent.futures
 import pathlib
 import shutil
@@ -42,11 +43,20 @@ FAULTS = [
     ("CONFIRM without an attempt", "flash_unit.v",
      "                         || attempt_state == MARKER_ERASED || confirm_state != MARKER_ERASED;",
      "                         || confirm_state != MARKER_ERASED;", ["confirm"]),
+    ("table load started while the core is in reset", "flash_unit.v",
+     "end else if (OPERATIONAL != 0 && tables_due && core_running) begin",
+     "end else if (OPERATIONAL != 0 && tables_due) begin", ["tables_core_reset"]),
+    ("cut table load not due again", "flash_unit.v",
+     "tables_due <= load_cut;", "tables_due <= 1'b0;", ["tables_core_reset"]),
+    ("busy refusal not flagged", "flash_unit.v",
+     "refused_busy <= refuse_taken && busy_taken;", "refused_busy <= refuse_taken;", ["tables_meet"]),
+    ("quad enable bit never checked", "flash_access.v",
+     "if (kind == KIND_POLL && !failed) begin", "if (1'b0) begin", ["quad_enable"]),
 ]
 
 
-def plant(number, name, file, original, planted, scenarios):
-    folder = pathlib.Path("build/flash/faults") / f"fault{number}"
+def plant(build, number, name, file, original, planted, scenarios):
+    folder = pathlib.Path(build) / f"fault{number}"
     rtl = folder / "rtl"
     shutil.rmtree(folder, ignore_errors=True)
     shutil.copytree("rtl/flash", rtl)
@@ -63,9 +73,12 @@ def plant(number, name, file, original, planted, scenarios):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build/flash/faults")
+    args = parser.parse_args()
     caught = missed = 0
     with concurrent.futures.ThreadPoolExecutor(4) as pool:
-        jobs = [pool.submit(plant, number, *fault) for number, fault in enumerate(FAULTS)]
+        jobs = [pool.submit(plant, args.build, number, *fault) for number, fault in enumerate(FAULTS)]
         for job in jobs:
             ok, text = job.result()
             print(f"  {'ok  ' if ok else 'FAIL'}  {text}")

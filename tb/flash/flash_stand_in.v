@@ -5,6 +5,7 @@
 module flash_stand_in #(
     parameter real PROGRAM_TIME    = 20000.0,
     parameter real ERASE_TIME      = 60000.0,
+    parameter real STATUS_TIME     = 10000.0,
     parameter real CLOCK_TO_OUTPUT = 7.0,
     parameter real OUTPUT_HOLD     = 1.0,
     parameter real SETUP_TIME      = 3.0,
@@ -23,10 +24,11 @@ module flash_stand_in #(
     localparam P_STATUS   = 5;
     localparam P_DATA_IN  = 6;
     localparam P_IGNORE   = 7;
+    localparam P_STATUS_IN = 8;
 
-    // Only 0x06, 0x05, 0x6B, 0x02 and 0xD8 are modelled, with shortened program and erase
-    // times. A byte that was never written reads as erased, so the 16 MB array needs no
-    // initial fill, which would take about 20 s in Icarus.
+    // Only 0x06, 0x05, 0x35, 0x31, 0x6B, 0x02 and 0xD8 are modelled, with shortened program,
+    // erase and status write times. A byte that was never written reads as erased, so the 16 MB
+    // array needs no initial fill, which would take about 20 s in Icarus.
     reg [7:0]  mem [0:(1 << 24) - 1];
     reg [7:0]  page_data [0:255];
     reg        page_taken [0:255];
@@ -65,6 +67,25 @@ module flash_stand_in #(
     reg [23:0] last_program_address;
     reg [23:0] last_erase_address;
     integer    tear_seed = 1;
+
+    // Status register 2 holds QE in bit 1 and one-time lock bits above it. With QE clear, D2
+    // and D3 stay WP# and HOLD#, so a quad read leaves them to the pull-ups. +qe_clear starts
+    // with QE clear, +qe_locked ignores status writes and +status_2=HH sets the other bits.
+    reg        quad_enable = 1'b1;
+    reg        qe_locked = 1'b0;
+    reg [7:0]  status_2_other = 8'h00;
+    reg [7:0]  status_2_new;
+    integer    status_register = 1;
+    integer    status_writes = 0;
+    integer    quad_reads_without_qe = 0;
+
+    initial begin
+        if ($test$plusargs("qe_clear"))
+            quad_enable = 1'b0;
+        qe_locked = $test$plusargs("qe_locked");
+        if ($value$plusargs("status_2=%h", status_2_other))
+            status_2_other = status_2_other & 8'hFD;
+    end
 
     function [7:0] peek;
         input [23:0] a;
@@ -136,6 +157,16 @@ module flash_stand_in #(
             start_program;
         if (phase == P_ADDRESS && bit_count == 32 && opcode == 8'hD8 && write_enabled && !busy)
             start_erase;
+        if (phase == P_STATUS_IN) begin
+            if (data_bits != 8)
+                complain("status register 2 write not one byte");
+            else if (!write_enabled)
+                complain("status register 2 write without write enable");
+            else if ((shift_in & 8'hFD) != status_2_other)
+                complain("status register 2 write changes bits other than QE");
+            else if (!busy)
+                start_status_write;
+        end
         phase = P_IDLE;
     end
 
@@ -160,8 +191,11 @@ module flash_stand_in #(
                             complain("command other than a status read while busy");
                             phase = P_IGNORE;
                         end
-                        else if (opcode == 8'h05)
+                        else if (opcode == 8'h05 || opcode == 8'h35) begin
                             phase = P_STATUS;
+                            status_register = opcode == 8'h35 ? 2 : 1;
+                        end else if (opcode == 8'h31)
+                            phase = P_STATUS_IN;
                         else if (opcode == 8'h6B || opcode == 8'h02 || opcode == 8'hD8)
                             phase = P_ADDRESS;
                         else if (opcode != 8'h06)
@@ -174,6 +208,10 @@ module flash_stand_in #(
                         if (opcode == 8'h6B) begin
                             phase = P_DUMMY;
                             reads = reads + 1;
+                            if (!quad_enable) begin
+                                quad_reads_without_qe = quad_reads_without_qe + 1;
+                                complain("quad read with QE clear");
+                            end
                         end else if (opcode == 8'h02) begin
                             phase = P_DATA_IN;
                             begin : clear_page
@@ -183,6 +221,10 @@ module flash_stand_in #(
                             end
                         end
                     end
+                end
+                P_STATUS_IN: begin
+                    shift_in  = {shift_in[6:0], dq[0]};
+                    data_bits = data_bits + 1;
                 end
                 P_DATA_IN: begin
                     shift_in  = {shift_in[6:0], dq[0]};
@@ -207,9 +249,10 @@ module flash_stand_in #(
                 out_high = 1'b1;
             end
             if (phase == P_QUAD_OUT) begin
-                drive_enable <= #(OUTPUT_HOLD) 4'b1111;
+                drive_enable <= #(OUTPUT_HOLD) quad_enable ? 4'b1111 : 4'b0011;
                 drive_value  <= #(OUTPUT_HOLD) 4'bxxxx;
-                drive_value  <= #(CLOCK_TO_OUTPUT) out_high ? out_byte[7:4] : out_byte[3:0];
+                drive_value  <= #(CLOCK_TO_OUTPUT) (out_high ? out_byte[7:4] : out_byte[3:0])
+                                                    | (quad_enable ? 4'b0000 : 4'b1100);
                 if (!out_high) begin
                     address  = address + 24'd1;
                     out_byte = peek(address);
@@ -220,7 +263,9 @@ module flash_stand_in #(
                 status_bit = 7 - ((bit_count - 8) % 8);
                 drive_enable <= #(OUTPUT_HOLD) 4'b0010;
                 drive_value  <= #(OUTPUT_HOLD) 4'bxxxx;
-                drive_value  <= #(CLOCK_TO_OUTPUT) {2'b00, status_bit == 1 ? write_enabled
+                drive_value  <= #(CLOCK_TO_OUTPUT) {2'b00, status_register == 2
+                                                    ? (status_bit == 1 ? quad_enable : status_2_other[status_bit])
+                                                    : status_bit == 1 ? write_enabled
                                                     : status_bit == 0 ? busy : 1'b0, 1'b0};
             end
         end
@@ -262,6 +307,19 @@ module flash_stand_in #(
         end
     endtask
 
+    task start_status_write;
+        begin
+            status_2_new = shift_in;
+            status_writes = status_writes + 1;
+            busy         = 1'b1;
+            busy_kind    = 3;
+            operation    = operation + 1;
+            fork
+                finish_operation(operation, STATUS_TIME);
+            join_none
+        end
+    endtask
+
     task automatic finish_operation;
         input integer number;
         input real    duration;
@@ -273,6 +331,9 @@ module flash_stand_in #(
                     for (i = 0; i < 256; i = i + 1)
                         if (page_taken[i])
                             mem[busy_address + i] = peek(busy_address + i) & page_data[i];
+                end else if (busy_kind == 3) begin
+                    if (!qe_locked)
+                        quad_enable = status_2_new[1];
                 end else begin
                     erase_now(busy_address);
                 end
@@ -294,7 +355,7 @@ module flash_stand_in #(
                             noise = $random(tear_seed);
                             mem[busy_address + i] = peek(busy_address + i) & (page_data[i] | noise);
                         end
-                end else begin
+                end else if (busy_kind == 2) begin
                     for (i = 0; i < 65536; i = i + 1) begin
                         noise = $random(tear_seed);
                         mem[busy_address + i] = peek(busy_address + i) | noise;

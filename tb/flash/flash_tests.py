@@ -13,14 +13,14 @@ SCENARIOS = [
     "torn_record_erase", "wait_no_request", "wait_request", "boot_no_record", "boot_verified",
     "boot_unconfirmed", "boot_confirmed", "boot_command", "failing_image", "failed_config",
     "confirm", "host_reset_program", "tables_a", "tables_b", "tables_torn", "tables_invalid",
-    "tables_retry",
+    "tables_retry", "tables_core_reset", "tables_meet", "quad_enable", "quad_enable_locked",
 ]
 
 
 def compile_bench(rtl, build):
     build.mkdir(parents=True, exist_ok=True)
     binary = build / "flash_unit_tb"
-    sources = ["tb/flash/flash_unit_tb.v", "tb/flash/flash_stand_in.v", "rtl/top/sim/USRMCLK.v"]
+    sources = ["tb/flash/flash_unit_tb.v", "tb/flash/flash_stand_in.v", "rtl/top/sim/USRMCLK.v", "rtl/top/crc32_byte.v"]
     sources += sorted(str(path) for path in pathlib.Path(rtl).glob("*.v"))
     result = subprocess.run(["iverilog", "-g2012", "-o", str(binary)] + sources, capture_output=True, text=True)
     if result.returncode != 0:

@@ -79,6 +79,7 @@ module flash_unit_tb;
     wire [31:0] bus_data_f, bus_data_o;
     reg         bus_ready = 1'b0;
     reg  [1:0]  bus_status = 2'd0;
+    reg         core_ready = 1'b1;
 
     // flash pins
     wire [3:0]  dq;
@@ -131,6 +132,7 @@ module flash_unit_tb;
         .loader_bus_ready      (1'b0),
         .loader_bus_read_data  (32'd0),
         .loader_bus_status     (2'd0),
+        .core_ready            (core_ready),
         .identity_valid        (identity_f),
         .mac_address           (mac_f),
         .ip_address            (ip_f),
@@ -170,6 +172,7 @@ module flash_unit_tb;
         .loader_bus_ready      (bus_ready),
         .loader_bus_read_data  (32'd0),
         .loader_bus_status     (bus_status),
+        .core_ready            (core_ready),
         .identity_valid        (identity_o),
         .mac_address           (mac_o),
         .ip_address            (ip_o),
@@ -221,8 +224,9 @@ module flash_unit_tb;
             if (bus_delay == 0) begin
                 bus_taken <= 1'b0;
                 bus_ready <= 1'b1;
-                if (status1_left > 0) begin
-                    status1_left = status1_left - 1;
+                if (status1_left > 0 || !core_ready) begin
+                    if (status1_left > 0)
+                        status1_left = status1_left - 1;
                     bus_status <= 2'd1;
                 end else if (bus_address_o[23:20] == 4'h1 && bus_address_o[19:2] < 18'd28672) begin
                     bus_status <= 2'd0;
@@ -295,13 +299,15 @@ module flash_unit_tb;
             if (image) begin
                 operational.identity_valid = 1'b0;
                 operational.config_count   = 16'd0;
-                operational.tables_done    = 1'b0;
+                operational.tables_due     = 1'b1;
+                operational.table_failed   = 1'b0;
                 operational.wait_done      = 1'b0;
                 operational.wait_expired   = 1'b0;
             end else begin
                 fallback.identity_valid = 1'b0;
                 fallback.config_count   = 16'd0;
-                fallback.tables_done    = 1'b0;
+                fallback.tables_due     = 1'b0;
+                fallback.table_failed   = 1'b0;
                 fallback.wait_done      = 1'b0;
                 fallback.wait_expired   = 1'b0;
             end
@@ -420,7 +426,7 @@ module flash_unit_tb;
         end
     endtask
 
-    // wait until the start-up has finished (tables included)
+    // wait until the start-up has finished, and the table load too while the core runs
     integer idle_polls = 50000;
     task wait_idle;
         integer polls;
@@ -428,7 +434,7 @@ module flash_unit_tb;
             wait_identity;
             polls = 0;
             read_register(FLASH_STATUS, flash_status_value);
-            while (flash_status_value[0] && polls < idle_polls) begin
+            while ((flash_status_value[0] || (flash_status_value[4] && core_ready)) && polls < idle_polls) begin
                 repeat (64) @(posedge clk);
                 read_register(FLASH_STATUS, flash_status_value);
                 polls = polls + 1;
@@ -588,6 +594,10 @@ module flash_unit_tb;
             "tables_invalid":     run_tables(3);
             "tables_retry":       run_tables_retry;
             "tables_full":        run_tables_full;
+            "tables_core_reset":  run_tables_core_reset;
+            "tables_meet":        run_tables_meet;
+            "quad_enable":        run_quad_enable;
+            "quad_enable_locked": run_quad_enable_locked;
             default: check(1'b0, "unknown scenario");
         endcase
 
@@ -1254,17 +1264,172 @@ module flash_unit_tb;
             endcase
             read_register(FLASH_STATUS, value);
             if (variant == 3)
-                check(value[15:8] == 8'd8 && value[1], "failed table load reported");
+                check(value[5] && !value[4] && value[2:0] == 3'd0, "failed start-up load in bit 5 alone");
             else
-                check(value[15:8] == 8'd8 && !value[1], "table load reported done");
+                check(value[5:0] == 6'd0, "start-up load reported done");
 
             // LOAD_TABLES again
+            window_writes = 0;
+            command(8'd8);
             if (variant != 3) begin
-                window_writes = 0;
-                command(8'd8);
                 expect_done("LOAD_TABLES");
+                check(!flash_status_value[5], "LOAD_TABLES clears bit 5");
                 expect_tables(variant == 1 ? 32'd8 : 32'd7);
+            end else begin
+                expect_failed("LOAD_TABLES without a valid copy fails");
+                check(flash_status_value[5], "LOAD_TABLES failure in bit 5");
+                check(window_writes == 0, "no window writes without a valid copy");
             end
+        end
+    endtask
+
+    // wait until FLASH_STATUS bit 0 is clear
+    task wait_not_busy;
+        integer polls;
+        begin
+            polls = 0;
+            read_register(FLASH_STATUS, flash_status_value);
+            while (flash_status_value[0] && polls < 20000) begin
+                repeat (64) @(posedge clk);
+                read_register(FLASH_STATUS, flash_status_value);
+                polls = polls + 1;
+            end
+            check(!flash_status_value[0], "the unit stayed busy");
+        end
+    endtask
+
+    // Core held in reset from configuration: commands run, the load waits for the core and
+    // starts over after a core reset cut it
+    task run_tables_core_reset;
+        begin
+            table_copy(COPY_A, 32'd5);
+            fill_page(24'h8C0000, 8'h21);
+            core_ready = 1'b0;
+            configure(1'b1);
+            wait_identity;
+            wait_not_busy;
+            check(flash_status_value[4] && flash_status_value[2:0] == 3'd0,
+                  "the load is due and the unit idle while the core is in reset");
+            write_register(FLASH_ADDRESS, 24'h8C0000);
+            command(8'd1);
+            expect_done("READ_PAGE while the core is in reset");
+            read_register(FLASH_BUFFER, value);
+            check(value == {8'h21, 8'h21 ^ 8'h09, 8'h21 ^ 8'h12, 8'h21 ^ 8'h1B}, "READ_PAGE data");
+            write_register(FLASH_ADDRESS, 24'h8D0000);
+            command(8'd3);
+            expect_done("ERASE_SECTOR while the core is in reset");
+            command(8'd8);
+            expect_done("LOAD_TABLES while the core is in reset ends at once");
+            check(flash_status_value[4], "LOAD_TABLES leaves the load due");
+            repeat (5000) @(posedge clk);
+            check(window_writes == 0, "no window write while the core is in reset");
+
+            // the core leaves reset
+            core_ready = 1'b1;
+            wait_idle;
+            check(flash_status_value[5:4] == 2'b00, "load done once the core runs");
+            check(flash_status_value[15:8] == 8'd8 && flash_status_value[2:1] == 2'b00,
+                  "the automatic load leaves the code and result of the last command");
+            expect_tables(32'd5);
+
+            // a core reset in the middle of LOAD_TABLES
+            window_writes = 0;
+            write_register(FLASH_COMMAND, 32'd8);
+            wait (window_writes == 2);
+            core_ready = 1'b0;
+            wait_not_busy;
+            check(flash_status_value[4] && flash_status_value[2:1] == 2'b00 && flash_status_value[15:8] == 8'd8,
+                  "a cut LOAD_TABLES ends without failure and leaves the load due");
+            check(window_writes < 7, "the cut load stopped writing");
+            write_register(FLASH_ADDRESS, 24'h8C0000);
+            command(8'd1);
+            expect_done("READ_PAGE after the cut load");
+            window_writes = 0;
+            core_ready = 1'b1;
+            wait_idle;
+            check(flash_status_value[5:4] == 2'b00, "the cut load ran again");
+            expect_tables(32'd5);
+        end
+    endtask
+
+    // A command in progress goes before a load that falls due, and a command written while the
+    // load runs is refused as busy
+    task run_tables_meet;
+        begin
+            table_copy(COPY_A, 32'd6);
+            fill_page(24'h8C0000, 8'h33);
+            core_ready = 1'b0;
+            configure(1'b1);
+            wait_identity;
+            wait_not_busy;
+            write_register(FLASH_ADDRESS, 24'h8C0000);
+            write_register(FLASH_COMMAND, 32'd3);
+            core_ready = 1'b1;
+            wait (flash.busy);
+            check(window_writes == 0, "the load waits for the command in progress");
+            wait (!flash.busy);
+            wait_idle;
+            check(flash.peek_word(24'h8C0000) == 32'hFFFF_FFFF, "the erase ran");
+            check(flash_status_value[15:8] == 8'd3 && flash_status_value[5:1] == 5'd0,
+                  "FLASH_STATUS keeps the erase's code and result");
+            expect_tables(32'd6);
+
+            window_writes = 0;
+            write_register(FLASH_COMMAND, 32'd8);
+            wait (window_writes == 1);
+            write_register(FLASH_ADDRESS, 24'h8C0000);
+            write_register(FLASH_COMMAND, 32'd1);
+            read_register(FLASH_STATUS, value);
+            check(value[0] && value[3:2] == 2'b11 && value[15:8] == 8'd1,
+                  "READ_PAGE during the load is refused as busy");
+            wait_idle;
+            expect_tables(32'd6);
+            command(8'd1);
+            expect_done("READ_PAGE after the load");
+            check(!flash_status_value[3], "bit 3 clears with the next command");
+            write_register(FLASH_ADDRESS, 24'h000000);
+            write_register(FLASH_COMMAND, 32'd3);
+            read_register(FLASH_STATUS, value);
+            check(value[2] && !value[3], "a refusal by rule leaves bit 3 clear");
+        end
+    endtask
+
+    // QE clear at power-up: the start-up sets it before the first quad read and keeps the
+    // lock bits
+    task run_quad_enable;
+        begin
+            flash.quad_enable = 1'b0;
+            flash.status_2_other = 8'h08;
+            factory_sector(48'h02_4C_31_00_00_42, 32'h0A00_0042);
+            configure(1'b0);
+            wait_idle;
+            check(flash.quad_enable, "QE set at start-up");
+            check(flash.status_writes == 1, "one status register write");
+            check(flash.quad_reads_without_qe == 0, "no quad read before QE was set");
+            read_register(MAC_LOW, value);
+            check(value == 32'h3100_0042, "MAC_LOW from the factory sector");
+            read_register(FLASH_STATUS, value);
+            check(value[2:0] == 3'd0, "start-up reports no failure");
+            power_cycle;
+            wait_idle;
+            check(flash.status_writes == 1, "a set QE is not written again");
+        end
+    endtask
+
+    // QE cannot be set: the start-up reports it with code 0
+    task run_quad_enable_locked;
+        begin
+            flash.quad_enable = 1'b0;
+            flash.qe_locked = 1'b1;
+            configure(1'b0);
+            wait_idle;
+            read_register(FLASH_STATUS, value);
+            check(value[1] && value[15:8] == 8'd0, "QE that stays clear is reported with code 0");
+            check(flash.status_writes == 1, "one status register write tried");
+
+            // the quad reads that follow are expected to complain
+            check(flash.quad_reads_without_qe > 0, "the start-up went on with quad reads");
+            flash.errors = flash.errors - flash.quad_reads_without_qe;
         end
     endtask
 

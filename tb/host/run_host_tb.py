@@ -34,7 +34,7 @@ TIMEOUT = 40e-6
 RTL = ["rtl/host/host_port.v", "rtl/host/host_rgmii_rx.v", "rtl/host/host_rx_fifo.v",
        "rtl/host/host_ddr_in.v", "rtl/host/host_ddr_out.v",
        "rtl/host/host_receiver.v", "rtl/host/host_engine.v", "rtl/host/host_transmitter.v",
-       "rtl/host/host_mdio.v", "rtl/host/host_crc32.v"]
+       "rtl/host/host_mdio.v", "rtl/top/crc32_byte.v"]
 SUPPORT = ["rtl/top/reset_sync.v", "rtl/top/sync_bit.v", "tb/prims/IDDRX1F.v", "rtl/top/sim/ODDRX1F.v"]
 
 # planted faults: file, pattern, replacement, the case expected to fail

@@ -36,16 +36,19 @@ def corrupt(bitstream, offset=HEADER + 100):
     return bytes(data)
 
 
-def board_flash(path, operational=None, verified=False, jump=True, factory=True, mac=BOARD_MAC, ip=BOARD_IP):
+def board_flash(path, operational=None, verified=False, jump=True, factory=True, mac=BOARD_MAC, ip=BOARD_IP,
+                tables=()):
     """Write the flash contents of a board as $readmemh lines: the fallback at 0, optionally an
-    operational image in the slot with a verified boot record, the factory sector and the jump
-    command."""
+    operational image in the slot with a verified boot record, table copies given as (copy,
+    blocks, sequence), the factory sector and the jump command."""
     flash = flash_image.FlashImage()
     flash.add_fallback(tag(FALLBACK))
     if operational is not None:
         flash.add_operational(operational)
         if verified:
             flash.add_verified_record()
+    for copy, blocks, sequence in tables:
+        flash.add_tables(copy, blocks, sequence)
     if factory:
         flash.add_factory(mac, ip)
     if jump:

@@ -292,6 +292,31 @@ module models_tb;
         deselect;
         expect_errors(earlier, flash.errors, 1, "a page program ended off a byte boundary is flagged");
 
+        // flash: quad enable
+        flash_wait;
+        flash_program(24'h005000, 32'h1234_5678);
+        flash_wait;
+        flash.quad_enable = 1'b0;
+        earlier = flash.errors;
+        flash_read_word(8'h6B, 24'h005000, word);
+        expect_errors(earlier, flash.errors, 1, "a quad read with QE clear is flagged");
+        expect_value(word, 32'h1234_5678 | 32'hCCCC_CCCC, "a quad read with QE clear returns D2 and D3 high");
+        earlier = flash.errors;
+        flash_command(8'h06);
+        select;
+        spi_byte(8'h31);
+        spi_byte(8'h02);
+        deselect;
+        flash_wait;
+        select;
+        spi_byte(8'h35);
+        spi_read(word[7:0], 0);
+        deselect;
+        expect_value(word[7:0], 8'h02, "35h reads QE set after a 31h write");
+        flash_read_word(8'h6B, 24'h005000, word);
+        expect_value(word, 32'h1234_5678, "a quad read with QE set returns the data");
+        expect_errors(earlier, flash.errors, 0, "no violation once QE is set");
+
         // flash: power lost in the middle of a page program
         flash_wait;
         flash_command(8'h06);

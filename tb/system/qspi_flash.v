@@ -99,8 +99,20 @@ module qspi_flash #(
     // status
     reg        busy = 1'b0;
     reg        write_enable = 1'b0;
+    // QE is non-volatile, so +flash_qe carries it from one simulation to the next
     reg        quad_enable = QUAD_ENABLE != 0;
+    reg        quad_enable_next;
     reg [7:0]  status_1, status_2;
+    integer    qe_setting;
+    integer    status_writes = 0;
+    reg        qe_locked = 1'b0;
+
+    // +flash_qe_locked makes the part ignore status writes, as a planted fault
+    initial begin
+        if ($value$plusargs("flash_qe=%d", qe_setting))
+            quad_enable = qe_setting != 0;
+        qe_locked = $test$plusargs("flash_qe_locked");
+    end
 
     always @* begin
         status_1 = {6'd0, write_enable, busy};
@@ -152,6 +164,8 @@ module qspi_flash #(
                 for (offset = 0; offset < operation_size; offset = offset + 1)
                     memory[operation_address + offset] = 8'hFF;
                 erases = erases + 1;
+            end else if (operation == OP_STATUS && !qe_locked) begin
+                quad_enable = quad_enable_next;
             end
             operation = OP_NONE;
             busy = 1'b0;
@@ -295,14 +309,15 @@ module qspi_flash #(
     endtask
 
     // Bits leave T_OUTPUT_VALID after the falling edge, from the first falling edge after the
-    // last address or dummy bit.
+    // last address or dummy bit. With QE clear, D2 and D3 stay WP# and HOLD# and are left to
+    // the board's pull-ups, so a quad read returns ones in the upper bit of each pair.
     task drive_next;
         begin
             if (out_bit == 0)
                 next_out_byte;
             if (lines == 4) begin
                 drive_value = out_byte[out_bit - 1 -: 4];
-                drive = 4'b1111;
+                drive = quad_enable ? 4'b1111 : 4'b0011;
                 out_bit = out_bit - 4;
             end else if (lines == 2) begin
                 drive_value = {2'b00, out_byte[out_bit - 1 -: 2]};
@@ -389,8 +404,12 @@ module qspi_flash #(
                     if (!write_enable)
                         violation("status write without write enable");
                     else begin
+                        quad_enable_next = quad_enable;
                         if (command == 8'h31 && in_bytes >= 1)
-                            quad_enable = in_byte[1];
+                            quad_enable_next = in_byte[1];
+                        else if (command == 8'h01 && in_bytes >= 2)
+                            quad_enable_next = in_byte[1];
+                        status_writes = status_writes + 1;
                         start_operation(OP_STATUS, T_WRITE_STATUS);
                     end
                 end

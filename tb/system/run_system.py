@@ -89,16 +89,17 @@ def markers(boot_status):
 class Bench:
     """A board with its flash, the host's link to it and raw requests."""
 
-    def __init__(self, context, name, operational=None, verified=False, jump=True, plusargs=(), first_boot=0):
+    def __init__(self, context, name, operational=None, verified=False, jump=True, plusargs=(), first_boot=0,
+                 tables=(), reference=True, quad_enable=True):
         self.context = context
         self.name = name
         hex_path = context.work / f"{name}.initial.hex"
         mac = bytes.fromhex("024c310000ee") if "+plant_factory" in context.plusargs else BOARD_MAC
-        images.board_flash(hex_path, operational, verified, jump, mac=mac)
+        images.board_flash(hex_path, operational, verified, jump, mac=mac, tables=tables)
         self.plant = False
         self.board = simlink.Board(context.binary, context.work, name, hex_path,
                                    list(context.plusargs) + list(plusargs), log=lambda text: print(text, flush=True),
-                                   first_boot=first_boot)
+                                   first_boot=first_boot, reference=reference, quad_enable=quad_enable)
         self.link = simlink.SimulatedLink(self.board)
         self.transport = FrameTransport(self.link, HOST_MAC, HOST_IP, protocol.ip_text(BOARD_IP))
         self.tag = 0x51000000 + len(name)
@@ -202,6 +203,11 @@ class Bench:
 
     def model_errors(self):
         return self.board.status()["errors"]
+
+    def loaded(self, clear=False):
+        """Window writes of the table loader that ended with status 0, and their CRC-32."""
+        words = self.board.command("loaded clear" if clear else "loaded").split()
+        return int(words[1]), int(words[2], 16)
 
     def close(self):
         status = self.board.close()
@@ -863,6 +869,122 @@ def test_spy(bench):
     check(client.read(SPY_HELD) == 0, "SPY_RELEASE frees every record")
 
 
+# Table copies for the table tests: the copy in the flash at the start and the update.
+TABLES_START = [(BANK_WINDOW + 8 * 100, [(0x01010101 * k) & 0xFFFFFFFF if k % 2 == 0 else k & 0x3FFFFF
+                                         for k in range(32)]),
+                (CONSTANT_WINDOW + 4 * 64, [(3 * k + 1) & 0x3FFFF for k in range(16)])]
+TABLES_UPDATE = [(BANK_WINDOW, [(0x9E3779B9 * (k + 1)) & 0xFFFFFFFF if k % 2 == 0 else (k * 977) & 0x3FFFFF
+                                for k in range(128)]),
+                 (CONSTANT_WINDOW + 4 * 256, [(k * 0x1357) & 0x3FFFF for k in range(64)])]
+
+
+def expected_load(blocks):
+    """Count and CRC-32 of the window writes that loading these blocks gives, as 'loaded' reports them."""
+    writes = flash_image.body_writes(flash_image.table_body(blocks))
+    data = b"".join(address.to_bytes(3, "big") + value.to_bytes(4, "big") for address, value in writes)
+    return len(writes), zlib.crc32(data) & 0xFFFFFFFF
+
+
+FLASH_BUSY, FLASH_FAILED, FLASH_REFUSED, FLASH_REFUSED_BUSY, FLASH_TABLES_DUE, FLASH_TABLES_FAILED = 1, 2, 4, 8, 16, 32
+READ_PAGE, LOAD_TABLES = 1, 8
+
+
+def test_quad_enable_clear(bench):
+    client = bench.client()
+    client.open()
+    status = bench.board.status()
+    print(f"    note  flash QE {status['qe']} after the start-up, {status['status_writes']} status writes", flush=True)
+    check(status["qe"] == 1 and status["status_writes"] == 1, "the start-up sets QE with one status register write")
+    mac = (client.read(MAC_HIGH) << 32) | client.read(MAC_LOW)
+    check(mac == int.from_bytes(BOARD_MAC, "big"), f"the factory MAC {mac:012x} was read with quad reads")
+    flash = client.read(FLASH_STATUS)
+    check(flash & (FLASH_FAILED | FLASH_REFUSED) == 0, f"FLASH_STATUS {flash:#x} shows no failed start-up step")
+    status = client.flash_command(READ_PAGE, flash_image.FACTORY_BASE)
+    words = client.read_block(0x000400, 4)
+    check(words[0] == flash_image.FACTORY_MAGIC, f"READ_PAGE of the factory sector reads its magic ({words[0]:#010x})")
+    check(bench.model_errors() == 0, "the flash model saw no quad command with QE clear")
+    bench.board.power_cycle()
+    status = bench.board.status()
+    check(status["qe"] == 1 and status["status_writes"] == 0, "after a power cycle QE is still set and not written again")
+    client = bench.client(tag=bench.tag + 1)
+    check(client.read(IP_ADDRESS) == int.from_bytes(BOARD_IP, "big"), "the factory IP address after the power cycle")
+
+
+def test_tables_without_reference(bench):
+    client = bench.client()
+    client.open()
+    check((client.read(STATUS) >> 3) & 1 == 0, "STATUS shows the reference absent")
+    flash = client.read(FLASH_STATUS)
+    check(flash & FLASH_BUSY == 0 and flash & FLASH_TABLES_DUE,
+          f"the flash unit is idle and the table load due while the core is in reset ({flash:#x})")
+    check(bench.loaded() == (0, 0), "no table word was written")
+
+    # a full update through the client while the core is held
+    image = images.tag(images.OPERATIONAL, seed=29)
+    status = client.update_image(image)
+    check(markers(status) == (VALID, ERASED, ERASED), f"the image update commits without the reference ({status:#x})")
+    target, sequence = client.update_table_blocks(TABLES_UPDATE)
+    check((target, sequence) == (flash_image.COPY_B_BASE, 2), f"the new tables go to copy B with sequence {sequence}")
+    flash = client.read(FLASH_STATUS)
+    check(flash & 0xFF == FLASH_TABLES_DUE and (flash >> 8) & 0xFF == LOAD_TABLES,
+          f"LOAD_TABLES ends at once and leaves the load due ({flash:#x})")
+    check(bench.loaded()[0] == 0, "still no table word written")
+    data = bench.flash_dump()
+    check(data[flash_image.SLOT_BASE:flash_image.SLOT_BASE + len(image)] == image, "the slot holds the new image")
+    check(flash_image.select_copy(data[flash_image.COPY_A_BASE:flash_image.COPY_B_BASE],
+                                  data[flash_image.COPY_B_BASE:flash_image.COPY_B_BASE + flash_image.COPY_SIZE]) == "B",
+          "copy B is the newer valid copy")
+
+    # the reference comes back and the new tables are loaded
+    bench.board.reference(True)
+    start = bench.now_ns()
+    flash = client.wait_tables()
+    print(f"    note  tables loaded {(bench.now_ns() - start) / 1000:.0f} us after the reference returned", flush=True)
+    check((client.read(STATUS) >> 3) & 1 == 1, "STATUS shows the reference present")
+    wanted = expected_load(TABLES_UPDATE)
+    got = bench.loaded()
+    check(got == wanted, f"the loader wrote copy B word for word ({got[0]} writes, CRC {got[1]:#010x}, "
+                         f"wanted {wanted[0]}, {wanted[1]:#010x})")
+    check(flash & 0xFF == 0 and (flash >> 8) & 0xFF == LOAD_TABLES,
+          f"FLASH_STATUS {flash:#x}: load done, the code of the last command kept")
+
+    # a flash command while a table load runs is refused as busy, then runs
+    bench.loaded(clear=True)
+    client.run([write(FLASH_COMMAND, LOAD_TABLES)])
+    operations = [write(FLASH_ADDRESS, flash_image.COPY_B_BASE), write(FLASH_COMMAND, READ_PAGE), read(FLASH_STATUS)]
+    results = client.run(operations)
+    flash = results[2][1][0]
+    check(flash & 0xF == FLASH_BUSY | FLASH_REFUSED | FLASH_REFUSED_BUSY and (flash >> 8) & 0xFF == READ_PAGE,
+          f"READ_PAGE during the load is refused as busy ({flash:#x})")
+    flash = client.wait_tables()
+    check(bench.loaded() == wanted, "the load ran to its end and wrote copy B again")
+    client.flash_command(READ_PAGE, flash_image.COPY_B_BASE)
+    words = client.read_block(0x000400, 2)
+    check(words == [flash_image.TABLE_MAGIC, 2], f"READ_PAGE then runs and reads copy B's header ({words})")
+
+    # a reference loss in the middle of the window writes cuts the load, which runs again later
+    bench.loaded(clear=True)
+    client.run([write(FLASH_COMMAND, LOAD_TABLES)])
+    for _ in range(200):
+        if bench.loaded()[0]:
+            break
+        bench.board.run(2000)
+    bench.board.reference(False)
+    bench.board.run(3000)
+    cut = bench.loaded()[0]
+    flash = client.read(FLASH_STATUS)
+    print(f"    note  {cut} of {wanted[0]} words written when the reference stopped", flush=True)
+    check(0 < cut < wanted[0], "the reference stopped in the middle of the window writes")
+    check(flash & 0xFF == FLASH_TABLES_DUE and (flash >> 8) & 0xFF == LOAD_TABLES,
+          f"the cut LOAD_TABLES ends without failure and leaves the load due ({flash:#x})")
+    client.flash_command(READ_PAGE, flash_image.COPY_A_BASE)
+    check(client.read_block(0x000400, 2) == [flash_image.TABLE_MAGIC, 1], "READ_PAGE runs while the load is due")
+    bench.loaded(clear=True)
+    bench.board.reference(True)
+    client.wait_tables()
+    check(bench.loaded() == wanted, "with the reference back the whole of copy B is written again")
+
+
 TESTS = {
     "registers": (test_registers, "ci", ("factory sector of another board", ["+plant_factory"])),
     "host_reset_replay": (test_host_reset_replay, "ci", ("no host reset, the retry takes the next number", [])),
@@ -878,6 +1000,9 @@ TESTS = {
                                          ("the record is erased before the slot erase", [])),
     "torn_record_erase": (test_torn_record_erase, "ci", ("the cut leaves the verified marker valid and the attempt erased", [])),
     "resets_fallback": (test_resets_fallback, "ci", ("eth_rx reset held until after the timed frame", ["+plant_long_reset"])),
+    "quad_enable_clear": (test_quad_enable_clear, "ci", ("the flash ignores the status write", ["+flash_qe_locked"])),
+    "tables_without_reference": (test_tables_without_reference, "long", ("the reference stays on",
+                                                                         ["+plant_reference_on"])),
     "boot_confirm": (test_boot_confirm, "long", ("the configured image's host port is dead", ["+plant_dead_port"])),
     "dead_port_dr5": (test_dead_port_dr5, "long", ("the image's host port works", [])),
     "reference_loss_dr6": (test_reference_loss_dr6, "long", ("the reference stays on", ["+plant_reference_on"])),
@@ -922,6 +1047,11 @@ def run_one(context, name):
         context.plusargs += TEST_PLUSARGS.get(name, [])
         if name in OPERATIONAL_START:
             bench = operational_bench(context, name)
+        elif name == "tables_without_reference":
+            bench = Bench(context, name, operational=images.tag(images.OPERATIONAL, seed=3), verified=True,
+                          first_boot=flash_image.SLOT_BASE, tables=[("A", TABLES_START, 1)], reference=False)
+        elif name == "quad_enable_clear":
+            bench = Bench(context, name, quad_enable=False)
         elif name == "slot_write_under_verified_record":
             bench = Bench(context, name, operational=images.tag(images.OPERATIONAL, seed=5), verified=True)
         else:

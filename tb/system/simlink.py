@@ -113,7 +113,8 @@ class Board:
     """A board across power cycles and configurations: every configuration is a fresh
     simulation, and the flash contents carry over through a dump file."""
 
-    def __init__(self, binary, work, name, flash_hex, plusargs=(), log=print, first_boot=0):
+    def __init__(self, binary, work, name, flash_hex, plusargs=(), log=print, first_boot=0, reference=True,
+                 quad_enable=True):
         self.binary = binary
         self.work = pathlib.Path(work)
         self.name = name
@@ -125,7 +126,8 @@ class Board:
         self.offset_ps = 0.0
         self.history = []
         self.simulation = None
-        self.reference_on = True
+        self.reference_on = reference
+        self.quad_enable = quad_enable
         self._start(first_boot)
 
     @property
@@ -134,7 +136,7 @@ class Board:
 
     def _start(self, boot):
         self.runs += 1
-        board_state = [] if self.reference_on else ["+reference_off"]
+        board_state = ([] if self.reference_on else ["+reference_off"]) + [f"+flash_qe={int(self.quad_enable)}"]
         self.simulation = Simulation(self.binary, self.work, f"{self.name}.{self.runs}",
                                      [f"+flash={self.flash}", f"+boot={boot:06x}", *board_state, *self.plusargs])
         status = self.simulation.status()
@@ -154,6 +156,7 @@ class Board:
 
     def _stop(self):
         if self.simulation:
+            self.quad_enable = bool(self.simulation.status()["qe"])
             self.offset_ps += self.simulation.time_ps
             self.simulation.close(dump=self.flash)
             self.simulation = None

@@ -468,7 +468,7 @@ module system_tb;
     integer         start_address;
 
     initial begin
-        if ($test$plusargs("reference_off"))
+        if ($test$plusargs("reference_off") && !$test$plusargs("plant_reference_on"))
             ref_run = 1'b0;
         if ($value$plusargs("flash=%s", flash_path))
             flash.load(flash_path);
@@ -521,6 +521,24 @@ module system_tb;
             for (watch = 0; watch < watches; watch = watch + 1)
                 if (watched[watch] == op_bus_address)
                     watched_writes[watch] = watched_writes[watch] + 1;
+
+    // table load probe: loader writes that ended with status 0, with a CRC-32 over the three
+    // address bytes and four data bytes of each
+    integer    loader_writes = 0;
+    reg [31:0] loader_crc = 32'hFFFFFFFF;
+    integer    loader_byte;
+
+`ifdef SYSTEM_OPERATIONAL
+    always @(posedge op_clk_host)
+        if (operational_on && operational.loader_bus_valid && operational.loader_bus_ready
+            && operational.loader_bus_status == 2'd0) begin
+            loader_writes = loader_writes + 1;
+            for (loader_byte = 2; loader_byte >= 0; loader_byte = loader_byte - 1)
+                loader_crc = crc_step(loader_crc, operational.loader_bus_address[8 * loader_byte +: 8]);
+            for (loader_byte = 3; loader_byte >= 0; loader_byte = loader_byte - 1)
+                loader_crc = crc_step(loader_crc, operational.loader_bus_write_data[8 * loader_byte +: 8]);
+        end
+`endif
 
     // Cut the power PERCENT of the way into the next flash program or erase that starts within
     // 300 us.
@@ -575,9 +593,10 @@ module system_tb;
     always begin
         wait (command_valid);
         if (verb == "status") begin
-            begin $sformat(scratch, "status %0s %06x programn %0d reconfigure %0d next %06x errors %0d flash %0d sdram %0d phy %0d link %0d lanes %0d time %0.0f phy_reset_n %0d link_up %0d cs %0d wakeup_programn %0d",
+            begin $sformat(scratch, "status %0s %06x programn %0d reconfigure %0d next %06x errors %0d flash %0d sdram %0d phy %0d link %0d lanes %0d time %0.0f phy_reset_n %0d link_up %0d cs %0d wakeup_programn %0d qe %0d status_writes %0d",
                             configuration_note, boot_address, programn_pulses, reconfigure, next_boot, model_errors(),
-                            flash.errors, sdram.errors, phy.errors, link.errors, lane_errors, $realtime, phy_reset_n, link_up, flash.selects, wakeup_lows); reply(scratch); end
+                            flash.errors, sdram.errors, phy.errors, link.errors, lane_errors, $realtime, phy_reset_n, link_up, flash.selects, wakeup_lows,
+                            flash.quad_enable, flash.status_writes); reply(scratch); end
         end else if (verb == "power") begin
             power = 1'b0;
             active = NONE;
@@ -614,6 +633,13 @@ module system_tb;
                 watches = watches + 1;
             end
             reply("watching");
+        end else if (verb == "loaded") begin
+            if (first == "clear") begin
+                loader_writes = 0;
+                loader_crc = 32'hFFFFFFFF;
+            end
+            $sformat(scratch, "loaded %0d %08x", loader_writes, ~loader_crc);
+            reply(scratch);
         end else if (verb == "writes") begin
             count = -1;
             for (watch = 0; watch < watches; watch = watch + 1)

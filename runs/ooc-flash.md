@@ -1,6 +1,6 @@
 # Out-of-context timing of the flash unit
 
-The flash unit (`flash_unit` with `flash_access`, `flash_qspi` and `flash_crc32`) is
+The flash unit (`flash_unit` with `flash_access`, `flash_qspi` and the CRC step) is
 timed alone at 167 MHz, a third over the 125 MHz host clock, as part of the host
 port's figure. USRMCLK is inside the unit, so its routing from the CCLK flip-flop is
 in the run, but the flash pins are not, because the unit leaves the tristate
@@ -89,3 +89,38 @@ The run has no I/O constraints, so the flash pins, the tristate buffers and the
 path through USRMCLK to the CCLK pin are not timed. The interface budget in the
 specification (Flash interface) rests on assumed figures for those and for the
 flash itself.
+
+## After the core-reset and quad-enable changes
+
+The unit now serves flash commands while the core is in reset, with the table
+load waiting on a registered `core_ready`, and its start-up reads status
+register 2 and sets the quad enable bit. Both versions were synthesized and
+placed with the commands and options of `make flash-ooc` (seeds 1 and 2, four
+runs side by side), writing into a private build folder instead of
+build/flash/ooc. "Before" is the unit at commit 703a3a4 with the shared CRC
+step already swapped in, and "after" is the same plus this change, both
+uncommitted.
+
+| Version | LUT4 | CCU2C | FF | EBR | TRELLIS_COMB | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| before | 1,928 | 171 | 1,545 | 1 | 2,366 | 191.42 MHz | 184.26 MHz |
+| after | 1,937 | 171 | 1,566 | 1 | 2,375 | 192.68 MHz | 175.81 MHz |
+
+Every run passes `flow/check_report.py --min-mhz 167`. The change costs 9 LUT4
+and 21 flip-flops (the status register 2 copy, the new states of the access
+sequencer and the load flags). Seed 2 lost 8 MHz. Its worst path now runs from
+the engine's command decode through the enable of `tables_due`, which
+LOAD_TABLES sets in the command state when the core is in reset, into the
+engine's next-state logic, five LUT levels in all:
+
+```
+Info:   clk-to-q  0.40  0.40 Source command_is_TRELLIS_FF_Q.Q
+Info:                          Sink tables_due_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_Z_D_LUT4_Z.D
+Info:      setup  0.29  5.69 Source write_length_TRELLIS_FF_Q_2.LSR
+Info: Max frequency for clock 'clk': 175.81 MHz (PASS at 167.00 MHz)
+```
+
+The route from the CCLK flip-flop to USRMCLK is 4.30 and 4.45 ns, inside the
+4.7 ns that the interface budget takes. Only two seeds were run, and the
+unit's margin over 167 MHz on seed 2 is 5 %.
+

@@ -123,3 +123,66 @@ run_system: 21 passed, 0 failed
 - The operational image's own flash commands were not cut by a power loss except CONFIRM (boot_confirm_cuts), and protected_write ran from the fallback only.
 - The torn boot record of torn_record_erase comes from the flash model's random erase tear, so it is one of the torn states, not all of them. The run above left the verified and attempt markers torn (BOOT_STATUS 0x10a).
 - The PHY model adds the clock delay on both sides (RGMII-ID), as doc/pins.rst (RGMII clocking) chooses.
+
+## Flash commands while the core is in reset, and the quad enable bit
+
+The flash unit now leaves a due table load waiting while the core is in
+reset and serves host commands meanwhile, and its start-up sets the flash's
+quad enable bit when it is clear. Two tests were added. quad_enable_clear (ci)
+starts the flash with QE clear. tables_without_reference (long) starts the
+operational image with the reference stopped, updates the image and a table
+copy through the client, restores the reference and checks the loader's window
+writes against the new copy, then writes READ_PAGE during a LOAD_TABLES and
+stops the reference in the middle of another one. The
+flash model now keeps QE as a non-volatile bit over simulations and leaves D2
+and D3 to the pull-ups in a quad read with QE clear, and the testbench counts
+the loader's window writes with a CRC-32 (`loaded`).
+
+The working tree's link and match units were being changed by other work at
+the same time and the system testbench did not build from it
+(`rtl/link/layer_link.v:101: Instance attempts to connect to 'position'`), so
+every run below is on a copy of commit 703a3a4 with only this change applied
+(the flash unit, `l1tf_top`'s flash instance, tb/flash, tb/system, the host
+client, mk/flash.mk and mk/system.mk) and the shared CRC step the unit now
+uses.
+
+| Run | Result | Wall |
+|---|---|---|
+| `make system-models` | 28 passed, 0 failed (5 new QE checks) | |
+| ci set on the fallback build, four side by side | 14 passed, 0 failed | 3 min 14 s |
+| long set on the full build, four side by side | 23 passed, 0 failed | 18 min 7 s |
+| quad_enable_clear alone | pass, 252 us simulated | 9 s |
+| tables_without_reference alone, before the cut was added | pass, 2,232 us simulated | 134 s |
+| tables_without_reference alone, final | pass, 2,604 us simulated | 186 s |
+
+The long set ran before the reference cut was added to
+tables_without_reference, and the final version of that test was then run
+alone. It takes more than two minutes and needs the full build, so it is in
+the long set. In its run the tables were loaded 214 us of
+simulated time after the reference returned, and the loader wrote the 192
+words of copy B with the CRC-32 that the script computes from the copy
+(0x4975d201). The READ_PAGE written while the load ran was answered with
+FLASH_STATUS 0x10d (busy, refused, refused as busy, code 1). The reference
+stopped after 3 of the 192 window writes of the next load, which then ended
+with FLASH_STATUS 0x810 (load due, code 8), a READ_PAGE ran while the load
+waited, and with the reference back all 192 words were written again with the
+expected CRC-32.
+
+Each new test was seen to fail. With its planted fault quad_enable_clear
+fails at "the board answers ARP" (`+flash_qe_locked`, the part ignores the
+status write), and tables_without_reference at "STATUS shows the reference
+absent" (`+plant_reference_on`). On the flash unit as it was before the
+change (the same copy with the old `rtl/flash`, given the new port unused):
+
+```
+  FAIL  quad_enable_clear: Failure: the board answers ARP
+qspi_flash: ERROR at 22563165000 ps: quad command with the QE bit clear
+  FAIL  tables_without_reference: Failure: the flash unit is idle and the table load due while the core is in reset (0x801)
+```
+
+The old unit read the factory sector with QE clear, came up at the default
+addresses, and in the operational image stayed busy with code 8 for as long as
+the reference was absent.
+
+Not run: the plant runs of the other tests after this change, and the whole
+long set with `--plant`.
