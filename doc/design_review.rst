@@ -399,3 +399,204 @@ requirements, the plan and this project's documents.
      - The supervisor's synchronizer keeps its own hierarchy, which keeps all
        seven flip-flops.
      - Synthesis of clock_reset (seven flip-flops counted).
+
+Closure changes
+---------------
+
+The changes that make the full design route (the duplicate removal's compare,
+a shared eye scan and the floorplan figures) were reviewed the same way before
+their RTL was written, using only the requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-9
+     - high
+     - Four combinations of one track in consecutive cycles, all sharing
+       layers. The third one's decision needs the second one's outcome a
+       cycle earlier. Folding every outcome in flight as a mask puts a
+       96-input reduction and the decision in that one-cycle loop, which
+       reached 144 to 172 MHz, and registering it halves the rate and sends
+       the worst event past 8 µs at 125 MHz.
+     - Only the nearest outcome stays speculative, in a few masked variants.
+       Older outcomes are decided and folded in as slot masks. The
+       duplicate loop must keep 200 MHz out of context before the change is
+       adopted.
+     - Out-of-context run of fit_duplicates at 200 MHz on four seeds
+       (``make fit-ooc-duplicates``), not yet run on the new kept list. Fit
+       case "four combinations of one track in consecutive cycles, every χ²
+       order" and the pair cases at distances 1 to 14 (``make
+       fit-distances``).
+   * - DR-10
+     - high
+     - One stub lane's pair is open at start-up. With one shared search that
+       a lane holds until it is aligned, the dead lane scans forever, the
+       other lanes of its side and the sync lane never train, the counter
+       never phases and the slot sends no tracks.
+     - A grant covers one pass, a failed pass returns the search, lanes are
+       served in turn with the sync lane first, or only the scan timing is
+       shared.
+     - Top-level run dead_lane (``make tests-top-dead-lane`` in CI, and
+       ``make tests-top-long``). Lane 7 is silent from power-up, every other
+       lane must be aligned within the start-up bound and every frame must
+       match the case dead_lane bit for bit. It fails on a copy of the scan
+       that ends a pass at a member without an eye (``make
+       tests-top-link-faults``). Link testbench case of a dead lane.
+   * - DR-11
+     - medium
+     - Every lane of one side is lost at once by drift on its edge clock.
+       With a serial search of 0.535 ms per pass the seventh lane is back
+       after about 3.7 ms (750 periods), and no bound is stated.
+     - The specification states the worst start-up and retrain times, and
+       the sync lane is served first.
+     - Top-level runs two_lanes (lanes 6 and 9) and side_right (lanes 6 and
+       8 to 11 and the sync lane) in ``make tests-top-long``, with lane 7
+       dead so that a pass is running. Every lost lane must read aligned
+       again within the retrain bound, and every other lane's flags must be
+       the model's, also in the 240 periods after the case. They fail on
+       copies in which a lost lane restarts the other lane of its layer, or
+       the dwell is half as long again (``make tests-top-link-faults``).
+   * - DR-12
+     - medium
+     - The claimed saving was too large. The duplicate removal already
+       compares once, its eight variants cost about 1,570 LUT4, and the
+       compare itself is about 2,700 LUT4, not 2,000. The removals leave
+       about 66 % of the LUTs, above the 51 % of run 4 that is known to
+       route.
+     - Figures corrected. The congestion map is read first, the changed
+       netlist is trial-routed before regions are drawn, and further
+       removals are listed if it does not route.
+     - Trial route of the changed netlist with its utilization and routing
+       time in a run record. Not yet run.
+   * - DR-13
+     - medium
+     - Three candidates are compared directly where the pipeline holds four
+       in flight. A candidate compared in the cycle in which the fourth
+       writes a new slot misses it, and the same track is sent twice.
+     - The in-flight count follows from the pipeline depth and is stated in
+       the specification.
+     - ``make fit-distances``: a later track at every distance from 1 to 14
+       after one it duplicates, better, worse and tied, with idle cycles or
+       new tracks between, across an event boundary and at the 48 cap, bit
+       for bit against the model. Each case fails on at least one of five
+       planted faults in a copy of the kept list: one direct compare fewer,
+       the event test of the direct compares removed, the ended event's
+       slots seen behind an end two cycles ahead, or cleared a cycle late,
+       and an absent layer counted as shared (``make
+       fit-distances-planted``).
+
+Duplicate removal
+-----------------
+
+The kept list that writes a take-over into every slot of its duplicate set
+and speculates on the nearest outcome only was reviewed before its RTL was
+written, using only the requirements, the plan and this project's documents.
+Its rule was also run as a cycle model against the model's duplicate removal
+on every fit case and on random events at every DUP_SHARE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - D-1
+     - medium
+     - The area estimate of 3,500 LUT4 leaves out the 48 χ² compares (1,669
+       today) and counts 240 for four direct compares that cost about 400.
+       Recomputed, the kept list is about 5,600 LUT4, a saving of about
+       2,650 rather than 4,750.
+     - Figures corrected before the floorplan counts on them.
+     - ``make fit-duplicates-resources`` on the new RTL, recorded in a run
+       record. Not yet run.
+   * - D-2
+     - high
+     - A plain equality of the 8-bit layer keys counts a layer that both
+       tracks lack as shared. At DUP_SHARE 3, two five-layer tracks missing
+       layer 0 and sharing two other stubs are taken as duplicates, where
+       the model keeps both.
+     - An absent layer is stored as one key and compared as another, so it
+       never matches.
+     - Fit case "five-layer tracks missing the same layer never share it, at
+       every distance" and the random cases at DUP_SHARE 1 to 4.
+   * - D-3
+     - medium
+     - A full flag loaded from the last bit of the slot thermometer lags one
+       decision, so a 49th new track right behind the 48th takes a slot
+       that does not exist instead of counting as track overflow.
+     - The decision reads the thermometer bit itself.
+     - Fit cases "the 48th and the 49th track, at full rate and spaced" and
+       "the 48th track, then a duplicate of it or a new track at every
+       distance".
+   * - D-4
+     - low
+     - The slot-use bits are cleared only when the event end is decided. A
+       candidate whose end marker is two cycles ahead of it would see the
+       previous event's slots if the marker were ignored in that stage.
+     - Every slot is ignored while the end marker is one or two cycles
+       ahead.
+     - Fit cases "last track of an event, first of the next at every
+       distance, never folded" and "take-over at the end of an event".
+   * - D-5
+     - low
+     - The cycle in which the filled bits of an ended event are taken was
+       not stated. With the end on the last candidate and the next event's
+       first candidate one cycle behind, a snapshot one cycle off gains or
+       loses a track.
+     - The snapshot follows the update of the end's own candidate and
+       precedes the next one's.
+     - Fit case "event ends with and after the last candidate, the next
+       event repeats it".
+
+Shared eye scan
+---------------
+
+The eye scan that runs all waiting lanes of a side in one lockstep pass, with
+their records in LUT RAM, was reviewed the same way. No fault was found in its
+grant rules or in its bounds. The pass length, start-up and retrain figures
+were recomputed and agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - E-1
+     - low
+     - The retrain bound was counted from the return of a good signal. A
+       lane whose stream shifts but stays clean is detected by the comma
+       timeout in up to 4,095 cycles, so with a pass running it is aligned
+       again up to 33 µs after the stated bound.
+     - The bound is stated from the later of the loss of alignment and the
+       return of a good signal, and detection is given apart.
+     - Top-level runs two_lanes and side_right measure from the start of the
+       loss and add the 2 µs of silence to the bound.
+   * - E-2
+     - low
+     - A lane that leaves reset one cycle after the scan unit misses the
+       first pass, and start-up takes 2P + H (1.11 ms) instead of P + H.
+     - The scan unit and the lanes leave reset in the same cycle, and the
+       specification says so.
+     - Top-level run dead_lane checks the start-up bound from the release of
+       the link resets.
+   * - E-3
+     - low
+     - A pass that starts while the lanes still see a disturbance reads the
+       disturbed taps as bad and can set a lane near the upper edge of its
+       eye, where wander makes it lose alignment again. Today's per-lane scan
+       does the same.
+     - None in this change. It is listed as a known weakness.
+     - None.

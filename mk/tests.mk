@@ -157,3 +157,16 @@ $(TESTS_HOLD)/routed.json: $(TESTS_HOLD_RTL) constraints/l1tf.lpf
 tests-hold-skew: $(TESTS_HOLD)/routed.json
 	python3 flow/plant_hold.py $(TESTS_HOLD) $(TESTS_HOLD)/planted
 test: tests-hold-skew
+
+# A stub lane silent from power-up: every other lane aligns within the start-up bound (558 us of
+# the specification and one 7 us poll) and every frame matches, in CI for DR-10
+.PHONY: tests-top-dead-lane
+tests-top-dead-lane: $(TESTS_BUILD)/top/verilator/Vtop_tb
+	set -o pipefail; python3 tb/top/run_top.py $< +case=tests/cases/dead_lane +dead_lanes=80 +align_bound_us=565 \
+	  2>&1 | grep -v '^- .*Verilog \$$finish'
+test: tests-top-dead-lane
+
+# the link scenarios on planted link faults in copies of rtl/, each must fail (outside CI)
+.PHONY: tests-top-link-faults
+tests-top-link-faults:
+	PLANTED_OUT=$(TESTS_BUILD)/top/planted bash tb/top/link_planted.sh

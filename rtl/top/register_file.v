@@ -120,10 +120,17 @@ module register_file #(
 
     // counters: frames and flags, self-phasings, lane errors, lane retrains
     localparam COUNTERS = 33;
-    reg  [31:0] counter [0:COUNTERS-1];
     wire [COUNTERS-1:0] count_pulse;
     reg         clear_counters;
     reg         self_phased;
+    reg         counter_reading;
+    reg  [1:0]  counter_step;
+    reg         counter_zero;
+    reg  [4:0]  counter_pending;
+    reg  [4:0]  counter_flight;
+    reg  [5:0]  counter_extra;
+    reg  [31:0] counter_data;
+    wire [32:0] counter_total;
 
     initial self_phased = 1'b0;
 
@@ -168,7 +175,8 @@ module register_file #(
 
     // decode
     wire [23:0] address = bus_address;
-    wire        take = bus_valid && !bus_ready && !busy;
+    wire        counter_clash;
+    wire        take = bus_valid && !bus_ready && !busy && !counter_reading && !counter_clash;
     wire        datapath = OPERATIONAL != 0;
     wire        to_flash = address >= 24'h000300 && address <= 24'h0004FC;
     wire        to_port  = address >= 24'h000500 && address <= 24'h0005FC;
@@ -184,6 +192,8 @@ module register_file #(
                               : word_index >= 6'd32 ? word_index - 6'd24 : word_index - 6'd17;
     wire        is_tap = address >= 24'h000100 && address <= 24'h000130;
     wire [3:0]  tap_index = address[5:2];
+    wire        counter_hit = datapath && !bus_write && is_counter && address[1:0] == 2'b00;
+    wire        counter_read = take && counter_hit;
 
     reg  [31:0] read_value;
     reg         read_valid;
@@ -206,8 +216,6 @@ module register_file #(
             default: begin
                 if (!datapath)
                     read_valid = 1'b0;
-                else if (is_counter && address[1:0] == 2'b00)
-                    read_value = counter[counter_index];
                 else if (is_tap && address[1:0] == 2'b00)
                     read_value = {23'd0, aligned_host[tap_index], 1'b0, taps_host[7 * tap_index +: 7]};
                 else
@@ -218,10 +226,11 @@ module register_file #(
 
     // Complete every access with a status, host registers at once and memory writes through the crossing
     always @(posedge clk_host) begin
-        bus_ready      <= 1'b0;
-        crossing_start <= 1'b0;
-        phase_command  <= 1'b0;
-        clear_counters <= 1'b0;
+        bus_ready       <= 1'b0;
+        crossing_start  <= 1'b0;
+        counter_step    <= counter_reading ? counter_step + 2'd1 : 2'd0;
+        phase_command   <= 1'b0;
+        clear_counters  <= 1'b0;
 
         if (core_reset_count != 5'd0)
             core_reset_count <= core_reset_count - 5'd1;
@@ -243,6 +252,7 @@ module register_file #(
             link_reset_count   <= 5'd0;
             core_reset_request <= 1'b0;
             link_reset_request <= 1'b0;
+            counter_reading    <= 1'b0;
             bus_status         <= STATUS_OK;
             bus_read_data      <= 32'd0;
         end else if (forwarding) begin
@@ -287,6 +297,16 @@ module register_file #(
                 bus_ready  <= 1'b1;
                 bus_status <= crossing_status;
             end
+        end else if (counter_reading) begin
+            // the counter leaves the EBR and its output register three cycles after the take
+            if (counter_step == 2'd2) begin
+                counter_reading <= 1'b0;
+                bus_ready       <= 1'b1;
+                bus_status      <= STATUS_OK;
+                bus_read_data   <= counter_total[32] ? 32'hFFFF_FFFF : counter_total[31:0];
+            end
+        end else if (counter_read) begin
+            counter_reading <= 1'b1;
         end else if (take && (to_flash || to_port || to_spy)) begin
             // hand the access to its unit
             forwarding       <= 1'b1;
@@ -430,14 +450,81 @@ module register_file #(
             self_phased <= 1'b1;
     end
 
-    // Count saturating, a clear wins over a pulse in the same cycle
+    // Keep the counters in one block RAM and add the pulses of each counter in turn. A pulse
+    // waits in the counter's pending count for at most one sweep of 66 cycles (33 counters,
+    // every other cycle taken by a host read), and pulse_sync passes at most one pulse in
+    // three cycles, so five bits never overflow.
+    (* ram_style = "block", no_rw_check *)
+    reg  [31:0]         counter_ram [0:63];
+    reg  [31:0]         counter_q;
+    reg  [4:0]          pending [0:COUNTERS-1];
+    reg  [COUNTERS-1:0] counter_valid;
+    reg  [5:0]          sweep;
+    reg  [5:0]          fetch_index, update_index;
+    reg  [4:0]          fetch_amount, update_amount;
+    reg                 fetch_base, update_base;
+    reg                 fetch_write, update_write;
+    reg                 counter_lookup;
+    reg  [5:0]          lookup_index;
+
+    initial sweep = 6'd0;
+
+    wire [5:0]  ram_address = counter_lookup ? lookup_index : sweep;
+    wire [32:0] update_sum = {1'b0, update_base ? counter_data : 32'd0} + {28'd0, update_amount};
+
+    // A host read adds the pulses still pending and in the fetch stage, so it counts every
+    // pulse that arrived before it, as a plain counter would.
+    assign counter_total = {1'b0, counter_zero ? 32'd0 : counter_data} + {27'd0, counter_extra};
+
+    // Hold a host read for a cycle when its counter will be written in the lookup cycle,
+    // because the two ports of the EBR must not meet on one address.
+    assign counter_clash = counter_hit && fetch_write && fetch_index == counter_index;
+
+    // Read for the host or the sweep, register the EBR output, write back the sum saturating
+    always @(posedge clk_host) begin
+        counter_q    <= counter_ram[ram_address];
+        counter_data <= counter_q;
+        if (update_write)
+            counter_ram[update_index] <= update_sum[32] ? 32'hFFFF_FFFF : update_sum[31:0];
+    end
+
+    // Step the sweep, a clear wins over a pulse and over a sum in flight
     integer i;
     always @(posedge clk_host) begin
+        // Look a host read up a cycle after its take and add its counts a cycle later, so that
+        // every select comes from a register.
+        counter_lookup <= counter_read;
+        lookup_index   <= counter_index;
+        if (counter_lookup) begin
+            counter_zero    <= !counter_valid[lookup_index];
+            counter_pending <= pending[lookup_index];
+            counter_flight  <= fetch_write && fetch_index == lookup_index ? fetch_amount : 5'd0;
+        end
+        counter_extra <= {1'b0, counter_pending} + {1'b0, counter_flight};
+
+        fetch_index   <= sweep;
+        fetch_amount  <= pending[sweep];
+        fetch_base    <= counter_valid[sweep];
+        fetch_write   <= !counter_lookup && !rst_host && !clear_counters;
+        update_index  <= fetch_index;
+        update_amount <= fetch_amount;
+        update_base   <= fetch_base;
+        update_write  <= fetch_write && !rst_host && !clear_counters;
+        if (!counter_lookup)
+            sweep <= sweep == COUNTERS - 1 ? 6'd0 : sweep + 6'd1;
+
+        if (rst_host || clear_counters)
+            counter_valid <= {COUNTERS{1'b0}};
+        else if (update_write)
+            counter_valid[update_index] <= 1'b1;
+
         for (i = 0; i < COUNTERS; i = i + 1) begin
             if (rst_host || clear_counters)
-                counter[i] <= 32'd0;
-            else if (count_pulse[i] && counter[i] != 32'hFFFF_FFFF)
-                counter[i] <= counter[i] + 32'd1;
+                pending[i] <= 5'd0;
+            else if (!counter_lookup && sweep == i[5:0])
+                pending[i] <= {4'd0, count_pulse[i]};
+            else
+                pending[i] <= pending[i] + {4'd0, count_pulse[i]};
         end
     end
 

@@ -48,5 +48,14 @@ run ref_dropout_b +case=$base +ref_drop_period=23 +ref_drop_offset=3700 +ref_dro
 run sync_drop +case=$base +sync_drop_period=3 +sync_drop_count=3 $long
 run lane_retrain +case=$base +fault_lane=5 +fault_period=3 +fault_characters=100 $long
 
+# Lane 7 is silent from power-up, so the right side's eye scan never stops. The bounds are the
+# specification's start-up time after the link reset (558 us) and retrain time after the signal
+# returns (1,111 us) plus the 2 us of silence, each with 7 us for one poll of LANE_ALIGNED.
+dead="+case=tests/cases/dead_lane +dead_lanes=80"
+run dead_lane $dead +align_bound_us=565
+lost="+fault_period=3 +fault_characters=100 +retrain_bound_us=1120 +retrain_periods=226 +tail=240 +tail_frames"
+run two_lanes $dead +fault_lanes=240 $lost
+run side_right $dead +fault_lanes=1f40 $lost
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -95,6 +95,8 @@ module top_tb;
     integer link_reset_period, link_reset_offset, link_reset_bit, host_reset_period, host_reset_offset;
     integer ref_drop_period, ref_drop_offset, ref_drop_us;
     integer fault;
+    integer align_bound_us, retrain_bound_us, tail_frames;
+    reg [12:0] dead_lanes, fault_lanes;
 
     initial begin
         if (!$value$plusargs("case=%s", case_dir))
@@ -123,6 +125,14 @@ module top_tb;
         if (!$value$plusargs("fault_characters=%d", fault_characters)) fault_characters = 100;
         if (!$value$plusargs("retrain_periods=%d", retrain_periods)) retrain_periods = 4;
         if (!$value$plusargs("fault=%d", fault)) fault = 0;
+        if (!$value$plusargs("dead_lanes=%h", dead_lanes)) dead_lanes = 13'd0;
+        if (!$value$plusargs("fault_lanes=%h", fault_lanes)) fault_lanes = 13'd0;
+        if (fault_lane >= 0) fault_lanes[fault_lane] = 1'b1;
+        if (!$value$plusargs("align_bound_us=%d", align_bound_us)) align_bound_us = 0;
+        if (!$value$plusargs("retrain_bound_us=%d", retrain_bound_us)) retrain_bound_us = 0;
+        tail_frames = $test$plusargs("tail_frames");
+        if (dead_lanes[12])
+            fatal_input("the sync lane cannot be a dead lane");
     end
 
     // clocks: the reference is exact, the board oscillator runs 37 ppm fast
@@ -406,8 +416,42 @@ module top_tb;
                     // keep the boundaries going after the case so the last events close normally
                     source_character = position == 0 ? 9'h13C :
                         position == 1 ? {1'b0, tail_event(period) >> 8} : {1'b0, tail_event(period) & 8'hFF};
+                end else if (tail_frames && lane < 12) begin
+                    source_character = empty_frame_character(tail_event(period), position);
                 end
             end
+        end
+    endfunction
+
+    // With +tail_frames the data lanes send frames without stubs after the case, so the events
+    // after a long retrain are still checked.
+    function [15:0] lane_crc16;
+        input [15:0] crc;
+        input [7:0]  data;
+        integer i;
+        begin
+            lane_crc16 = crc;
+            for (i = 7; i >= 0; i = i - 1)
+                lane_crc16 = {lane_crc16[14:0], 1'b0} ^ ((lane_crc16[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+        end
+    endfunction
+
+    function [8:0] empty_frame_character;
+        input [15:0]  number;
+        input integer position;
+        reg [15:0] crc;
+        begin
+            crc = lane_crc16(lane_crc16(lane_crc16(16'hFFFF, number[15:8]), number[7:0]), 8'h00);
+            case (position)
+                0: empty_frame_character = 9'h1FB;
+                1: empty_frame_character = {1'b0, number[15:8]};
+                2: empty_frame_character = {1'b0, number[7:0]};
+                246: empty_frame_character = 9'h1FD;
+                247: empty_frame_character = 9'h000;
+                248: empty_frame_character = {1'b0, crc[15:8]};
+                249: empty_frame_character = {1'b0, crc[7:0]};
+                default: empty_frame_character = 9'h1BC;
+            endcase
         end
     endfunction
 
@@ -1063,7 +1107,20 @@ module top_tb;
 
             // contents against the model
             f = expected_of(number);
-            if (f < 0) begin
+            if (f < 0 && tail_frames && case_periods > 0 && period >= case_periods) begin
+                // a frame without stubs: only the dead lanes, the lanes of a scenario and sync_err as it allows
+                frames_extra = frames_extra + 1;
+                want = {number, 48'd0};
+                want[35:24] = dead_lanes[11:0];
+                if (allow_bad_lane[period] != 0)
+                    want[35:24] = want[35:24] | (header[35:24] & fault_lanes[11:0]);
+                want[37] = allow_sync_error[period] == 2'd1 || allow_sync_error[period] == 2'd2 && header[37];
+                if (words != 2 || header != want) begin
+                    $display("%t top_tb: event %0d after the case: header %h, expected %h", $realtime, number,
+                             header, want);
+                    bad = bad + 1;
+                end
+            end else if (f < 0) begin
                 frames_extra = frames_extra + 1;
             end else begin
                 if (f != expected_next)
@@ -1072,7 +1129,7 @@ module top_tb;
                 first = expected_first[f];
                 want = expected_word[first];
                 flagged_reset = header[38];
-                is_bad_lane = fault_lane >= 0 && header[24 + fault_lane];
+                is_bad_lane = (header[35:24] & fault_lanes[11:0]) != 0;
 
                 if (period >= 0 && allow_anything[period]) begin
                     // the link domain was reset around this event
@@ -1084,8 +1141,19 @@ module top_tb;
                         bad = bad + 1;
                     end
                 end else if (is_bad_lane && period >= 0 && allow_bad_lane[period] != 0) begin
-                    // contents of a retraining lane's events are not predicted
-                    ;
+                    // Contents of a retraining lane's events are not predicted, but every other lane
+                    // keeps its flag and the sync error follows the scenario.
+                    if ((header[35:24] & ~fault_lanes[11:0]) != (want[35:24] & ~fault_lanes[11:0])) begin
+                        $display("%t top_tb: event %0d flags lanes %h bad, expected %h outside the lost lanes",
+                                 $realtime, number, header[35:24], want[35:24]);
+                        bad = bad + 1;
+                    end
+                    if (allow_sync_error[period] == 2'd1 ? !header[37]
+                        : allow_sync_error[period] == 2'd0 && header[37] != want[37]) begin
+                        $display("%t top_tb: event %0d sync_err %0d against the scenario", $realtime, number,
+                                 header[37]);
+                        bad = bad + 1;
+                    end
                 end else begin
                     if (period >= 0 && allow_reset[period] == 2'd1) begin
                         $display("%t top_tb: event %0d overlapped the core reset but has no reset flag", $realtime,
@@ -1093,8 +1161,8 @@ module top_tb;
                         bad = bad + 1;
                     end
                     if (period >= 0 && allow_bad_lane[period] == 2'd1) begin
-                        $display("%t top_tb: event %0d lost lane %0d but it is not marked bad", $realtime, number,
-                                 fault_lane);
+                        $display("%t top_tb: event %0d lost lanes %h but none is marked bad", $realtime, number,
+                                 fault_lanes);
                         bad = bad + 1;
                     end
                     if (words != expected_count[f]) begin
@@ -1451,30 +1519,95 @@ module top_tb;
         end
     end
 
-    // a data lane loses its signal, comes back one bit late and must retrain
-    integer r;
+    // Dead lanes send nothing from power-up, as with an open pair, and never find an eye.
+    initial begin
+        #1;
+        lane_mute = lane_mute | dead_lanes;
+    end
+
+    // The lanes in fault_lanes lose their signal at once. The data lanes come back one bit late and
+    // the sync lane in its own phase, and each must retrain.
+    integer    r, fault_first;
+    reg [63:0] fault_start = 0;
     initial begin
         wait (idle_characters > 0);
-        if (fault_lane >= 0) begin
-            for (r = fault_period; r <= fault_period + retrain_periods && r < MAX_FRAMES; r = r + 1)
-                allow_bad_lane[r] = 2'd2;
+        if (fault_lanes != 0) begin
+            for (r = fault_period; r <= fault_period + retrain_periods && r < MAX_FRAMES; r = r + 1) begin
+                if (fault_lanes[11:0] != 0)
+                    allow_bad_lane[r] = 2'd2;
+                if (fault_lanes[12])
+                    allow_sync_error[r] = 2'd2;
+            end
             for (r = fault_period; r <= fault_period + fault_characters / PERIOD_CHARACTERS; r = r + 1)
-                allow_bad_lane[r] = 2'd1;
-            wait (lane_count[fault_lane] == idle_characters + PERIOD_CHARACTERS * fault_period + 100);
-            $display("%t top_tb: lane %0d loses its signal for %0d characters", $realtime, fault_lane,
+                if (fault_lanes[11:0] != 0)
+                    allow_bad_lane[r] = 2'd1;
+            // the boundary after the loss is missing
+            if (fault_lanes[12])
+                allow_sync_error[fault_period + 1] = 2'd1;
+            for (fault_first = 0; !fault_lanes[fault_first]; fault_first = fault_first + 1)
+                ;
+            wait (lane_count[fault_first] == idle_characters + PERIOD_CHARACTERS * fault_period + 100);
+            $display("%t top_tb: lanes %h lose their signal for %0d characters", $realtime, fault_lanes,
                      fault_characters);
-            lane_mute[fault_lane] = 1'b1;
-            wait (lane_count[fault_lane] == idle_characters + PERIOD_CHARACTERS * fault_period + 100 +
-                                            fault_characters);
-            lane_slip[fault_lane] = 1'b1;
-            lane_mute[fault_lane] = 1'b0;
+            fault_start = $time;
+            lane_mute = lane_mute | fault_lanes;
+            wait (lane_count[fault_first] == idle_characters + PERIOD_CHARACTERS * fault_period + 100 +
+                                             fault_characters);
+            lane_slip = lane_slip | fault_lanes[11:0];
+            lane_mute = lane_mute & ~fault_lanes;
         end
+    end
+
+    // Poll LANE_ALIGNED after the loss until every lost lane is aligned again, and note when
+    // each one came back.
+    integer    retrain_polls = 0, retrain_late = 0;
+    reg [12:0] retrain_seen = 13'd0;
+    reg [63:0] retrain_time [0:12];
+    reg [31:0] retrain_value;
+    reg [1:0]  retrain_status;
+    initial begin
+        wait (idle_characters > 0);
+        if (fault_lanes != 0 && retrain_bound_us > 0) begin
+            wait (fault_start != 0);
+            wait_until(fault_start + fault_characters * CHARACTER);
+            while ((retrain_seen & fault_lanes) != fault_lanes &&
+                   $time < fault_start + (retrain_bound_us + 200) * 64'd1000000) begin
+                #5000000;
+                bus_access(1'b0, ADDRESS_LANE_ALIGNED, 32'd0, retrain_value, retrain_status);
+                retrain_polls = retrain_polls + 1;
+                for (r = 0; r <= 12; r = r + 1)
+                    if (fault_lanes[r] && !retrain_seen[r] && retrain_value[r] && retrain_status == 0) begin
+                        retrain_seen[r] = 1'b1;
+                        retrain_time[r] = $time - fault_start;
+                        $display("%t top_tb: lane %0d aligned again %0d us after the loss", $realtime, r,
+                                 retrain_time[r] / 1000000);
+                        if (retrain_time[r] > retrain_bound_us * 64'd1000000)
+                            retrain_late = retrain_late + 1;
+                    end
+            end
+            if ((retrain_seen & fault_lanes) != fault_lanes)
+                $display("%t top_tb: lanes %h not aligned again %0d us after the loss", $realtime,
+                         fault_lanes & ~retrain_seen, ($time - fault_start) / 1000000);
+        end
+    end
+
+    // the later of the two link domains' first release from reset, for the start-up bound
+    reg [63:0] link_start = 0;
+    initial begin
+        wait (`TB_LINK_RESET === 1'b1);
+        wait (`TB_LINK_RESET === 1'b0);
+`ifdef TB_LINK_CLOCKS
+        wait (`TB_LINK_LEFT_RESET === 1'b0);
+`endif
+        link_start = $time;
     end
 
     // ------------------------------------------------------------------
     // main sequence
 
     integer    p, missing, counter_errors, retrain_errors, polls;
+    integer    before_frames, before_road_ovf, before_comb_ovf, before_track_ovf, before_late, before_reset;
+    integer    before_sync_err, before_lane_errors [0:11];
 
     // counter at address from the last block read at first
     task compare_counter;
@@ -1547,16 +1680,23 @@ module top_tb;
         if (idle_periods == 0) begin
             value = 0;
             polls = 0;
-            while (value[12:0] != 13'h1FFF && polls < align_timeout_us / 5) begin
+            while ((value[12:0] | dead_lanes) != 13'h1FFF && polls < align_timeout_us / 5) begin
                 #5000000;
                 read_register(ADDRESS_LANE_ALIGNED, value);
                 polls = polls + 1;
             end
-            if (value[12:0] != 13'h1FFF) begin
+            if ((value[12:0] | dead_lanes) != 13'h1FFF) begin
                 $display("top_tb: lanes not aligned after %0d us of idle, LANE_ALIGNED %h", align_timeout_us, value);
                 failed = failed + 1;
                 finish;
             end
+            if (dead_lanes != 0)
+                $display("%t top_tb: every lane but the dead lanes %h aligned", $realtime, dead_lanes);
+            if (align_bound_us > 0)
+                check($time - link_start <= align_bound_us * 64'd1000000,
+                      "every live lane aligned within the start-up bound of the links");
+            $display("%t top_tb: lanes aligned %0d us after the link domains left reset", $realtime,
+                     ($time - link_start) / 1000000);
             idle_characters = (lane_count[12] / PERIOD_CHARACTERS + LEAD_PERIODS + 2) * PERIOD_CHARACTERS;
             $display("%t top_tb: every lane aligned, the case starts after %0d idle periods", $realtime,
                      idle_characters / PERIOD_CHARACTERS);
@@ -1628,18 +1768,35 @@ module top_tb;
             #1000;
             waited = waited + 1;
         end
+        // Take the counts seen before each block read as the floor and those seen after it as
+        // the ceiling, because a frame can arrive while the read is under way.
+        before_frames = frames_received;
+        before_road_ovf = seen_road_ovf;
+        before_comb_ovf = seen_comb_ovf;
+        before_track_ovf = seen_track_ovf;
+        before_late = seen_late;
+        before_reset = seen_reset;
+        before_sync_err = seen_sync_err;
         read_block(ADDRESS_EVENTS, 7);
-        compare_counter(ADDRESS_EVENTS, "EVENTS", frames_received - base_frames, 0, ADDRESS_EVENTS);
-        compare_counter(24'h000048, "ROAD_OVERFLOWS", seen_road_ovf - base_road_ovf, 0, ADDRESS_EVENTS);
-        compare_counter(24'h00004C, "COMBINATION_OVERFLOWS", seen_comb_ovf - base_comb_ovf, 0, ADDRESS_EVENTS);
-        compare_counter(24'h000050, "TRACK_OVERFLOWS", seen_track_ovf - base_track_ovf, 0, ADDRESS_EVENTS);
-        compare_counter(24'h000054, "LATE_FRAMES", seen_late - base_late, 0, ADDRESS_EVENTS);
-        compare_counter(24'h000058, "RESET_FRAMES", seen_reset - base_reset, 0, ADDRESS_EVENTS);
-        compare_counter(24'h00005C, "SYNC_ERRORS", seen_sync_err - base_sync_err, 0, ADDRESS_EVENTS);
+        compare_counter(ADDRESS_EVENTS, "EVENTS", before_frames - base_frames,
+                        frames_received - before_frames, ADDRESS_EVENTS);
+        compare_counter(24'h000048, "ROAD_OVERFLOWS", before_road_ovf - base_road_ovf,
+                        seen_road_ovf - before_road_ovf, ADDRESS_EVENTS);
+        compare_counter(24'h00004C, "COMBINATION_OVERFLOWS", before_comb_ovf - base_comb_ovf,
+                        seen_comb_ovf - before_comb_ovf, ADDRESS_EVENTS);
+        compare_counter(24'h000050, "TRACK_OVERFLOWS", before_track_ovf - base_track_ovf,
+                        seen_track_ovf - before_track_ovf, ADDRESS_EVENTS);
+        compare_counter(24'h000054, "LATE_FRAMES", before_late - base_late, seen_late - before_late, ADDRESS_EVENTS);
+        compare_counter(24'h000058, "RESET_FRAMES", before_reset - base_reset, seen_reset - before_reset,
+                        ADDRESS_EVENTS);
+        compare_counter(24'h00005C, "SYNC_ERRORS", before_sync_err - base_sync_err,
+                        seen_sync_err - before_sync_err, ADDRESS_EVENTS);
+        for (n = 0; n < 12; n = n + 1)
+            before_lane_errors[n] = seen_lane_errors[n];
         read_block(ADDRESS_LANE_ERRORS, 12);
         for (n = 0; n < 12; n = n + 1)
-            compare_counter(ADDRESS_LANE_ERRORS + 4 * n, "LANE_ERRORS", seen_lane_errors[n] - base_lane_errors[n], 0,
-                            ADDRESS_LANE_ERRORS);
+            compare_counter(ADDRESS_LANE_ERRORS + 4 * n, "LANE_ERRORS", before_lane_errors[n] - base_lane_errors[n],
+                            seen_lane_errors[n] - before_lane_errors[n], ADDRESS_LANE_ERRORS);
         if (link_reset_period < 0 && ref_drop_period < 0)
             check(counter_errors == 0 && frames_received > 0, "frame counters agree with the frames received");
 
@@ -1648,7 +1805,10 @@ module top_tb;
         check(value[3:0] == 4'hF, "STATUS shows phased, core and link PLLs locked, reference present");
         read_register(ADDRESS_LANE_ALIGNED, value);
         $display("top_tb: LANE_ALIGNED %h", value);
-        check(value[12:0] == 13'h1FFF, "LANE_ALIGNED shows every data lane and the sync lane aligned");
+        check(value[12:0] == (13'h1FFF & ~dead_lanes), "LANE_ALIGNED shows every live lane aligned, no dead one");
+        if (fault_lanes != 0 && retrain_bound_us > 0)
+            check((retrain_seen & fault_lanes) == fault_lanes && retrain_late == 0,
+                  "every lost lane aligned again within the retrain bound");
 
         // alignment losses only where a scenario takes a lane away
         retrain_errors = 0;
@@ -1659,9 +1819,11 @@ module top_tb;
                 retrain_errors = retrain_errors + 1;
             if (value != 0)
                 $display("top_tb: LANE_RETRAINS[%0d] is %0d", n, value);
-            if ((n == fault_lane || n == 12 && sync_drop_period >= 0 && host_reset_period <= sync_drop_period)
+            if (dead_lanes[n])
+                ;
+            else if ((fault_lanes[n] || n == 12 && sync_drop_period >= 0 && host_reset_period <= sync_drop_period)
                 ? value == 0
-                                                                     : value != 0 && link_reset_period < 0 && ref_drop_period < 0)
+                : value != 0 && link_reset_period < 0 && ref_drop_period < 0)
                 retrain_errors = retrain_errors + 1;
         end
         check(retrain_errors == 0, "LANE_RETRAINS counts losses only on the lanes taken away");

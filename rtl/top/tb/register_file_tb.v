@@ -256,6 +256,7 @@ module register_file_tb;
     reg [12:0] aligned_all;
 
     integer before;
+    integer sent;
 
     initial begin
         $display("register_file_tb: start");
@@ -510,6 +511,34 @@ module register_file_tb;
         access(0, 24'h00000C, 0); check(!read_data[4], "REPHASE clears SELF_PHASED");
         access(1, 24'h000008, 32'h4);
         access(0, 24'h000060, 0); check(read_data == 0, "CLEAR_COUNTERS clears SELF_PHASINGS");
+
+        $display("counter sweep");
+        // Pulse every fourth cycle while the host reads the same counter back to back. A read
+        // may miss the two pulses still in the crossing, never more.
+        sent = 0;
+        fork
+            for (n = 0; n < 60; n = n + 1) begin
+                @(posedge clk_link_right) #0.5 self_phasing = 1'b1;
+                @(posedge clk_link_right) #0.5 self_phasing = 1'b0;
+                sent = sent + 1;
+                repeat (2) @(posedge clk_link_right);
+            end
+            begin
+                errors = 0;
+                repeat (80) begin
+                    before = sent;
+                    access(0, 24'h000060, 0);
+                    if (status != 0 || read_data + 2 < before || read_data > sent) begin
+                        errors = errors + 1;
+                        $display("        SELF_PHASINGS is %0d, %0d to %0d pulses sent", read_data, before, sent);
+                    end
+                end
+            end
+        join
+        repeat (10) @(posedge clk_host);
+        access(0, 24'h000060, 0);
+        check(errors == 0 && read_data == 60, "SELF_PHASINGS keeps up with a pulse every fourth cycle");
+        access(1, 24'h000008, 32'h4);
 
         $display("source resets");
         // leave the toggles high, so a reset that cleared them would count

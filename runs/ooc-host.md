@@ -58,3 +58,25 @@ The host port alone is above the estimate for both units, and the two together c
 ## Not checked
 
 Hold is not analysed by nextpnr-ecp5, and the pad registers are not in these runs. The RGMII pin timing rests on the budget in the pins page, whose figures are assumed. The crossings of the receive FIFO (Gray pointers both ways) and of the eth_rx reset are not in `constraints/crossings.txt` yet, so `flow/crossings.py` has not checked them.
+
+## Shared CRC-32 module
+
+The byte step of the CRC-32 is now `crc32_byte` in `rtl/top/`, which the receiver, the transmitter and the flash unit instantiate. It XORs the byte into the CRC before the eight shifts, as the flash unit's copy did, where the host port's copy folded each data bit into its shift. Synthesis of `host_port` with `-DHOST_OOC` maps it to 2,162 LUT4 instead of 2,176, with the same 529 CCU2C and 1,889 flip-flops. The logic is the same function, so the 14 LUT4 are a mapping difference only.
+
+Both trees were run with `flow/ooc.sh host_port host_port 167 SEED rtl/host/*.v rtl/top/reset_sync.v rtl/top/sync_bit.v [rtl/top/crc32_byte.v] -- -DHOST_OOC` on seeds 1 to 4, the same call as `make host-ooc-seeds`. "Before" is the working tree on top of commit 703a3a4 with `host_crc32`, "after" the same tree with `crc32_byte`.
+
+| Seed | clk_host before | clk_host after | rgmii_rx_clk before | rgmii_rx_clk after |
+|---|---|---|---|---|
+| 1 | 171.44 | 169.89 | 209.56 | 210.04 |
+| 2 | 166.42 | 171.64 | 195.39 | 223.36 |
+| 3 | 151.52 | 170.39 | 221.78 | 193.24 |
+| 4 | 159.97 | 179.47 | 198.26 | 203.62 |
+
+```
+after, seed 1:
+  clk_host                                   169.89 MHz  target  167.00  ok
+  rgmii_rx_clk                               210.04 MHz  target  167.00  ok
+check_report: PASS, 0 clock(s) below target
+```
+
+After the change every seed meets 167 MHz on both clocks, and the worst host-clock figure is 169.89 MHz. Note that the tree before the change no longer reproduces run 12. On the same RTL it missed 167 MHz on seeds 2, 3 and 4 (151.52 MHz worst), so run 12's 170.21 MHz cannot be taken as the figure of the present tools and tree. The spread between seeds (up to 28 MHz) is larger than any effect of the change, and a few LUT4 of difference move the placement enough to account for it.

@@ -118,3 +118,18 @@ selection. Nothing was cut to meet the estimate. The excess is a known issue.
 
 The pins' timing is not checked by any tool. The unit was not timed inside
 the whole design.
+
+## Trial of a shorter room check
+
+The room check of each layer buffer was rewritten to compare the words in use with 512 − 121 instead of the free words with 121, which removes one subtraction per layer. The two forms agree on every pair of 10-bit pointers (checked exhaustively in Python), and `make spy-test` passed with it. Synthesis of `spy_unit` went from 2,983 to 2,869 LUT4 with the same 428 CCU2C. Both trees were placed with `make spy-ooc` (seeds 1 and 2) and the same `flow/ooc.sh` call by hand (seeds 3 and 4). "Before" is the working tree on top of commit 703a3a4, whose spy RTL is that of commit 1136a6d.
+
+| Seed | clk_core before | clk_core with the trial | clk_sdram before | clk_sdram with the trial |
+|---|---|---|---|---|
+| 1 | 196.43 | 166.56 | 143.62 | 151.45 |
+| 2 | 182.75 | 185.29 | 138.47 | 138.29 |
+| 3 | 185.87 | 172.89 | 147.51 | 139.90 |
+| 4 | 185.77 | 179.40 | 141.84 | 144.78 |
+
+The core side was slower on three of four seeds, although the changed logic is not on its worst path (seed 1 ends in the commit of a layer header, from `word_pass` through the capture flag to the reset of the buffer's write data, 6.0 ns with 4.6 ns routing). Because the core-side figure is already a known issue, the 114 LUT4 were not worth a worse placement, and the trial was taken out. The spy RTL is unchanged.
+
+The figures before the trial also differ from the result above, which was made on the same spy RTL. clk_core now reaches 182.75 to 196.43 MHz instead of 177.27 to 203.92 MHz, and clk_sdram 138.47 to 147.51 MHz instead of 142.49 to 149.77 MHz. clk_sdram still meets 133 MHz on every seed, and clk_core misses 200 MHz on every seed.

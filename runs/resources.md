@@ -164,3 +164,154 @@ together 1.9 times and the spy 1.5 times, while the match unit is at 43% of
 its 27,000. The link's LUTs go as the table of one layer above shows: the
 frame parser, the per-lane eye search and the lane merge are each near 400
 LUT4 equivalents per layer, the 8b/10b decode 241.
+
+## Host side after the removals
+
+The synthesis of `make match-resources` was repeated on the working tree on
+top of commit 703a3a4 with the shared CRC-32 and the new register file, and
+`tb/match/unit_resources.py --design` read the netlist. Other units changed in
+that tree at the same time, so only the host-side rows are compared. "Before"
+is the table above, which the same synthesis reproduces exactly on the tree
+without these changes.
+
+| Unit | LUT4 eq. before | FF before | EBR before | LUT4 eq. after | FF after | EBR after |
+|---|---|---|---|---|---|---|
+| Register file | 3,318 | 2,071 | 0 | 1,831 | 1,304 | 1 |
+| Ethernet host port | 3,344 | 1,881 | 2 | 3,340 | 1,881 | 2 |
+| Flash unit | 2,243 | 1,544 | 1 | 2,285 | 1,563 | 1 |
+| Spy capture and SDRAM controller | 3,838 | 3,115 | 8 | 3,820 | 3,115 | 8 |
+| Host side | 12,743 | 8,611 | 11 | 11,276 | 7,863 | 12 |
+
+The flash unit grew from edits to its own RTL made in the same tree, not from
+the CRC, and the spy's RTL is unchanged, so its 18 LUT4 are a difference in
+mapping. The host port and flash unit together are 5,625 LUT4 equivalents
+against the 3,000 of their row, and the spy 3,820 against 2,500. Both rows are
+still over.
+
+### Register file
+
+The register file was also synthesized flat and alone (`synth_ecp5 -nowidelut
+-top register_file` after `chparam -set OPERATIONAL 1`). Each cell was charged
+with the `charge` function of `tb/match/unit_resources.py`, and the registers
+were grouped by name.
+
+| Function | LUT4 eq. before | LUT4 | CCU2C | FF | LUT4 eq. after | LUT4 | CCU2C | FF | EBR after |
+|---|---|---|---|---|---|---|---|---|---|
+| Event counters (33 adders before, pending counts after) | 1,453 | 397 | 528 | 1,056 | 285 | 87 | 99 | 165 | 0 |
+| Counter RAM, sweep, shared adder, cleared flags | 2 | 2 | 0 | 1 | 410 | 350 | 30 | 109 | 1 |
+| Pending count added to a host read | | | | | 181 | 175 | 3 | 16 | 0 |
+| Read multiplexer | 1,400 | 1,339 | 30 | 32 | 407 | 354 | 27 | 32 | 0 |
+| Bus control, forwarding, reset requests | 281 | 116 | 83 | 89 | 231 | 116 | 57 | 89 | 0 |
+| Memory write crossing | 99 | 89 | 5 | 342 | 118 | 94 | 12 | 342 | 0 |
+| Pulse, status and tap synchronizers | 66 | 66 | 0 | 375 | 66 | 66 | 0 | 375 | 0 |
+| Configuration registers and their crossings | 26 | 26 | 0 | 176 | 107 | 42 | 33 | 176 | 0 |
+| Total | 3,326 | 2,034 | 646 | 2,071 | 1,806 | 1,284 | 261 | 1,304 | 1 |
+
+The 33 event counters were the repeated work. Each was a 32-bit register with
+its own saturating adder, and the read multiplexer had to reach every one of
+them. The counters are now words of one EBR. A pulse adds one to the counter's
+5-bit pending count, and a sweep visits one counter per host cycle, adds its
+pending count with the one shared saturating adder and writes it back two
+cycles after the read. A host read is looked up a cycle after its take, while
+the sweep waits, and adds the counter's pending count and any sum still in
+flight, so it counts every pulse that arrived before it, as the plain counters
+did. One flag per counter marks it cleared, so CLEAR_COUNTERS and a
+host-domain reset still act in one cycle, and a clear still wins over a pulse
+and over a sum in flight. The register map and its rules are unchanged, but a
+counter read now answers three host cycles later than before, because every
+select on its path comes from a register and the EBR output is registered.
+
+The register file testbench keeps its original checks and has one new one,
+which sends a pulse every fourth cycle while it reads the same counter back to
+back and allows a read to miss only the two pulses still in the crossing. All
+109 checks pass. Without the pending count in the read, the new check and the
+EVENTS check fail, and with the pending count cut to two bits 10 checks fail.
+
+The memory write crossing holds each bank or constant word three times
+(`crossing_data`, `data_held` in `write_crossing`, `data_core`) and copies it
+once more into `bank_data`. That is about 140 flip-flops but no LUTs, and
+`data_held` is what keeps a timed-out word stable until the core half is
+flushed, so it was kept.
+
+Alone and out of context at a 167 MHz target (`nextpnr-ecp5 --out-of-context`,
+seeds 1 and 2), the register file reached 159.74 and 153.21 MHz on clk_host
+before and 146.84 and 152.00 MHz after. The host clock runs at 125 MHz. The
+worst paths after the change run from the sweep index or the looked-up index
+through a 33-way pending-count multiplexer, 6.8 ns of which 5.2 ns is routing.
+A first version that read the EBR output straight into the adder reached only
+109.79 MHz (the EBR's 4.10 ns clock-to-output), and one that shared the
+pending-count multiplexer between the sweep and the host read 93.43 MHz.
+
+The top-level testbench on ci_short (`make tests-top`) fails one check with the
+new register file, `frame counters agree with the frames received`. The
+counters read the same values as with the old register file (EVENTS 9,
+LANE_ERRORS 5 and 6). After a frame the testbench reads the 19 frame counters
+in two block reads and then compares them with the frames it has seen by then.
+With the old register file the second read ended at 616.51 µs with 9 frames
+received, with the new one at 616.98 µs, after the next frame had arrived, so
+the comparison counted a frame whose header was taken after the counters were
+read:
+
+```
+611706500400 DIAG before reads: frames 9 lane0 seen 5
+616978847400 DIAG after LANE_ERRORS: frames 10 lane0 seen 6
+top_tb: counter mismatch, LANE_ERRORS at 000080 is 5, frames seen 6
+```
+
+(The DIAG lines come from a copy of the testbench with two added displays.)
+The testbench's margin was under 0.5 µs of the 5 µs period before the change.
+The check needs the frames seen before and after the reads as its bounds, in
+`tb/top/top_tb.v`, which was not changed here, so `make tests-top` fails until
+then.
+
+### CRC-32 and spy
+
+The two byte-wise CRC-32 modules are now one, `rtl/top/crc32_byte.v`. Its three
+users (the receiver on the PHY's clock, the transmitter and the flash unit on
+the host clock) run at the same time, so they remain three circuits, and the
+change saves code, not LUTs.
+
+Where the spy's LUT4 equivalents go, from a flat synthesis of `spy_unit`
+charged the same way (before any change):
+
+| Function | LUT4 equivalent | LUT4 | CCU2C | DPR16X4 | FF | EBR |
+|---|---|---|---|---|---|---|
+| Core: staged tap, compares with the selected event, selection | 429 | 289 | 70 | 0 | 523 | 0 |
+| Core: layer buffer pointers, room check, Gray pointers | 1,024 | 676 | 174 | 0 | 408 | 0 |
+| Core: buffer write address and data | 230 | 230 | 0 | 0 | 252 | 0 |
+| Record: read pointers, Gray pointers, fill flags | 393 | 332 | 31 | 0 | 306 | 0 |
+| Record: frame slot table and search | 345 | 329 | 4 | 2 | 181 | 0 |
+| Record: writer state, header and data multiplexer | 672 | 565 | 49 | 2 | 285 | 0 |
+| Record: ring, SPY_SKIPPED and host requests | 222 | 142 | 40 | 0 | 165 | 0 |
+| Host side registers and crossing | 210 | 178 | 16 | 0 | 120 | 0 |
+| SDRAM controller | 254 | 180 | 37 | 0 | 197 | 0 |
+| Frame store writer | 59 | 45 | 7 | 0 | 272 | 0 |
+| Pin flops, buffers, other | 17 | 17 | 0 | 0 | 388 | 8 |
+| Total | 3,855 | 2,983 | 428 | 4 | 3,097 | 8 |
+
+Most of it is the six layer paths, which run in parallel because the six
+layers' words arrive in the same cycle. The duplicated adders that remain (one
+read-pointer adder per layer in the record writer, separate `committed + 1`
+and `committed + 2` in the core) were put in for timing, as runs/ooc-spy.md
+and the comments in the RTL record.
+
+The request and acknowledge crossing of `spy_host` repeats the logic of
+`write_crossing`, about 50 LUT4 equivalents of state, timer and flush count.
+The two cross to different clocks (sdram and core) and are busy at the same
+time, so one shared module would still be two instances. `write_crossing`
+would also have to carry the 34-bit answer that `spy_record` already holds.
+Sharing the module saves no LUTs, so it was not done. A shorter room check in
+the core saved 114 LUT4 but gave a slower core-side placement on three of four
+seeds and was taken out (runs/ooc-spy.md, "Trial of a shorter room check").
+
+### Not checked
+
+The sweep's write and a host read never meet on one EBR address, which the
+`counter_clash` hold ensures. RTL simulation cannot show a meeting, because the
+model returns the old word either way, so that hold is covered by reading the
+RTL only. The pending-count bound rests on `pulse_sync` passing at most one
+pulse in three cycles, and the testbench checks it at one pulse in four. The
+whole design was synthesized but not placed or routed after these changes, so
+the register file's timing is known out of context only. In the fallback image
+(OPERATIONAL 0) the counters are removed by synthesis as before, and the
+register file alone takes 289 LUT4 and 338 flip-flops against 270 and 335.
