@@ -249,6 +249,54 @@ frame header, and no cap ever stalls the pipeline.
 The stub store holds 128 stubs per layer and event, and a layer carries at
 most 120, so the store never truncates.
 
+Duplicate removal pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The duplicate removal takes one candidate in every core cycle. A candidate is
+compared with the 48 slots in its stage 0, decided in stage 3 and written into
+the slots at the end of stage 4. The pipeline from compare to write is
+therefore five stages deep, and four candidates are in flight, because the
+four ahead of a candidate have not yet been written when it is compared. Each
+of them is compared with it directly. The fifth ahead was written at the end of
+the cycle before, so it is seen in the slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Distance ahead
+     - How its outcome reaches the candidate
+   * - 1
+     - Decided in the same cycle as the candidate's reduction, so both outcomes
+       (take-over or not) are reduced and the decision picks one in stage 3.
+   * - 2
+     - Decided, its slot set masks the reduction in stage 2 and the take-over
+       set in stage 3.
+   * - 3 and 4
+     - Decided, its slot set replaces the compare with those slots by the
+       direct flag in stage 1.
+   * - 5 and more
+     - In the slot contents.
+
+A hazard test must therefore place related candidates at every distance from
+1 to 5. Two candidates never share a cycle, so distance 0 does not occur.
+
+A take-over is written into every slot of its duplicate set, not only into the
+lowest one. The other slots are empty in the rule above and are never reused,
+so a copy there is not seen outside. A later duplicate of the track then finds
+the whole set, whose lowest slot is the one the rule names. The output keeps
+the lowest slot of each set, found after the decision. The track words wait
+in LUT RAM and are written to the result writer's block RAM at the slot's
+address, so the output needs no multiplexer over the slots.
+
+No outcome crosses an event end. A candidate is compared directly only with
+candidates of its own event. The used slots are cleared when an end marker is
+decided in its stage 3, after the candidate that carries it. A candidate
+samples the used slots in its stage 0, so it ignores every slot when an end
+marker one to three ahead of it has not been decided yet. The output list of
+an event is taken after the write of the candidate that carries its end
+marker, and the next candidate starts a new list.
+
 Latency and cycle budget
 ------------------------
 
@@ -305,13 +353,38 @@ from ``road_end`` to the first combination, then one combination in every
 cycle. The row keeps its 280 cycles.
 
 The fit unit's own measurement (``make fit-latency``) does not fit its row.
-The header word reaches the framer's FIFO 39 core cycles after the last
-combination, but the last result word of an event with 48 tracks leaves 87
-cycles after it, and the framer needs every word before the slot. That is 47
-cycles over the row's 40: 0.31 µs at 150 MHz, inside the 0.467 µs that the
-default LATENCY leaves at grade 8, and 0.38 µs at 125 MHz, more than the
-0.31 µs that LATENCY 938 leaves at grade 7. The results must reach the framer
-sooner, or LATENCY rise, before the grade-7 port.
+The header word reaches the framer's FIFO 38 core cycles after the last
+combination, but the last result word of an event with 48 tracks leaves 86
+cycles after it, and the framer needs every word before the slot. The row
+keeps its target of 40 cycles, and the measured 86 are 46 cycles over it.
+With the measured figure in place of the row, the worst case becomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Worst case with the fit row at 86 cycles
+     - 150 MHz
+     - 125 MHz
+   * - Fit, duplicate removal, results to the framer
+     - 0.573 µs
+     - 0.688 µs
+   * - Total
+     - 6.343 µs
+     - 7.562 µs
+   * - Margin to LATENCY (813 link cycles at grade 8, 938 at grade 7)
+     - 0.161 µs
+     - −0.058 µs
+   * - Margin to the 8 µs limit
+     - 1.657 µs
+     - 0.438 µs
+
+At grade 8 the default LATENCY of 6.504 µs still covers the worst case, with
+0.161 µs to spare, and the limit is met. At grade 7 the worst case is 58 ns
+past LATENCY 938, so LATENCY must be raised to at least 946 link cycles
+(7.568 µs) before the grade-7 port, or the results must reach the framer
+sooner. A LATENCY of 984 link cycles (7.872 µs) keeps the 0.31 µs margin of
+the paragraph below and stays 0.128 µs inside the limit.
 
 The first row is mostly set by the skew window, so it is taken as the same
 at both clocks. The event closes after SKEW_WINDOW link cycles (128 ns) plus the lane

@@ -8,7 +8,7 @@ FIT_FITTER_RTL := rtl/fit/fit_fitter.v rtl/fit/fit_multiplier.v rtl/fit/fit_cons
 FIT_SEED := 1
 
 .PHONY: fit-test fit-lint fit-init-check fit-sim fit-model-sim fit-cases fit-duplicates fit-mutants fit-synth \
-  fit-netlist-sim fit-latency fit-ooc-fitter fit-ooc fit-ooc-duplicates
+  fit-netlist-sim fit-latency fit-ooc-fitter fit-ooc fit-ooc-duplicates fit-duplicates-resources
 test: fit-test
 
 fit-test: fit-lint fit-init-check fit-sim fit-model-sim fit-cases fit-duplicates fit-mutants
@@ -56,6 +56,13 @@ fit-synth:
 	  synth_ecp5 -nowidelut -top fit_unit; tee -o $(FIT_BUILD)/synth/unit.stat stat"
 	python3 tb/fit/synth_counts.py $(FIT_BUILD)/synth/fitter.stat $(FIT_BUILD)/synth/unit.stat
 
+# cells of the duplicate removal alone, charged to the functions of its registers
+fit-duplicates-resources:
+	@mkdir -p $(FIT_BUILD)/synth
+	TMPDIR=/tmp yosys -q -l $(FIT_BUILD)/synth/duplicates.log -p "read_verilog -DSYNTHESIS rtl/fit/fit_duplicates.v; \
+	  synth_ecp5 -nowidelut -top fit_duplicates -json $(FIT_BUILD)/synth/duplicates.json"
+	python3 tb/fit/duplicates_resources.py $(FIT_BUILD)/synth/duplicates.json
+
 # Generic synthesis keeps the DP16KD and MULT18X18D instances, their wiring and
 # the INITVAL contents, which the model's constants must reproduce
 fit-netlist-sim:
@@ -79,3 +86,13 @@ fit-ooc-duplicates:
 
 fit-ooc:
 	flow/ooc.sh fit_unit fit_unit 200 $(FIT_SEED) $(FIT_SYNTH_RTL) -- -Irtl/fit
+
+# duplicate removal at every in-flight distance, then the same cases on planted faults
+.PHONY: fit-distances fit-distances-planted
+fit-test: fit-distances
+
+fit-distances:
+	python3 tb/fit/run_distances.py $(FIT_BUILD)/distances
+
+fit-distances-planted:
+	python3 tb/fit/run_distances.py $(FIT_BUILD)/distances-planted --planted

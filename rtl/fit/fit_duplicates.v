@@ -28,22 +28,30 @@ module fit_duplicates (
 
     localparam SLOTS = 48;
 
-    // Stages: 0 compare, 1 count, 2 variants, 3 reduce, 4 select, 5 decide,
-    // 6 slot set, 7 lowest slot, 8 write. A decided candidate is pending
-    // until stage 14, where its slot joins the filled bits.
-    localparam WRITE  = 8;
-    localparam FILL   = 14;
-    localparam AHEAD  = 11;
-
-    // layers where both tracks hold the same stub
-    function [5:0] shared;
-        input [41:0] stubs_a;
-        input [5:0]  mask_a;
-        input [41:0] stubs_b;
-        input [5:0]  mask_b;
+    // An absent layer is stored as 8'h00 and compared as 8'h7f, so it never
+    // shared_layers and a plain equality of the keys counts the shared layers.
+    function [47:0] stored_key;
+        input [41:0] stubs;
+        input [5:0]  mask;
         integer l;
         for (l = 0; l < 6; l = l + 1)
-            shared[l] = mask_a[l] && mask_b[l] && stubs_a[7 * l +: 7] == stubs_b[7 * l +: 7];
+            stored_key[8 * l +: 8] = mask[l] ? {1'b1, stubs[7 * l +: 7]} : 8'h00;
+    endfunction
+
+    function [47:0] probe_key;
+        input [41:0] stubs;
+        input [5:0]  mask;
+        integer l;
+        for (l = 0; l < 6; l = l + 1)
+            probe_key[8 * l +: 8] = mask[l] ? {1'b1, stubs[7 * l +: 7]} : 8'h7f;
+    endfunction
+
+    function [5:0] shared_layers;
+        input [47:0] probe;
+        input [47:0] stored;
+        integer l;
+        for (l = 0; l < 6; l = l + 1)
+            shared_layers[l] = probe[8 * l +: 8] == stored[8 * l +: 8];
     endfunction
 
     // count the shared layers in two halves of three
@@ -70,377 +78,6 @@ module fit_duplicates (
         end
     endfunction
 
-    // Kept list contents, written in stage 8
-    reg [41:0] slot_stubs [0:SLOTS-1];
-    reg [5:0]  slot_mask  [0:SLOTS-1];
-    reg [19:0] slot_chi2  [0:SLOTS-1];
-
-    // carry the items down the stages
-    reg [FILL:0] stage_candidate, stage_end;
-    reg [3:0]    stage_epoch [0:AHEAD];
-    reg [41:0]   stage_stubs [0:AHEAD];
-    reg [5:0]    stage_mask  [0:AHEAD];
-    reg [19:0]   stage_chi2  [0:AHEAD];
-    reg [3:0]    epoch;
-    integer k;
-
-    always @(posedge clk) begin
-        stage_stubs[0] <= item_stubs;
-        stage_mask[0]  <= item_mask;
-        stage_chi2[0]  <= item_chi2;
-        stage_epoch[0] <= epoch;
-        for (k = 1; k <= AHEAD; k = k + 1) begin
-            stage_stubs[k] <= stage_stubs[k - 1];
-            stage_mask[k]  <= stage_mask[k - 1];
-            stage_chi2[k]  <= stage_chi2[k - 1];
-            stage_epoch[k] <= stage_epoch[k - 1];
-        end
-        if (rst) begin
-            stage_candidate <= {FILL+1{1'b0}};
-            stage_end       <= {FILL+1{1'b0}};
-            epoch           <= 4'd0;
-        end else begin
-            stage_candidate <= {stage_candidate[FILL-1:0], item_candidate};
-            stage_end       <= {stage_end[FILL-1:0], item_end};
-            if (item_end)
-                epoch <= epoch + 4'd1;
-        end
-    end
-
-    // word and descriptor wait in a ring until stage 8
-    reg [109:0] ring [0:15];
-    reg [3:0]   ring_pointer, ring_read;
-    reg [109:0] ring_out;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            ring_pointer <= 4'd0;
-            ring_read    <= 4'd8;
-        end else begin
-            ring_pointer <= ring_pointer + 4'd1;
-            ring_read    <= ring_read + 4'd1;
-        end
-        ring[ring_pointer] <= {item_word, item_descriptor};
-        ring_out <= ring[ring_read];
-    end
-
-    wire [63:0] write_word       = ring_out[109:46];
-    wire [45:0] write_descriptor = ring_out[45:0];
-
-    // Copies of stage 0 for each quarter of the slots, to cut the fanout.
-    // Each copy loads on another condition, because Yosys merges identical
-    // registers. The contents of a cycle without a candidate are not used.
-    reg [41:0] quarter_stubs [0:3];
-    reg [5:0]  quarter_mask  [0:3];
-    reg [19:0] quarter_chi2  [0:3];
-
-    always @(posedge clk) begin
-        if (item_candidate)
-            {quarter_stubs[0], quarter_mask[0], quarter_chi2[0]} <= {item_stubs, item_mask, item_chi2};
-        if (item_candidate || item_end)
-            {quarter_stubs[1], quarter_mask[1], quarter_chi2[1]} <= {item_stubs, item_mask, item_chi2};
-        if (item_candidate || rst)
-            {quarter_stubs[2], quarter_mask[2], quarter_chi2[2]} <= {item_stubs, item_mask, item_chi2};
-        if (item_candidate || !item_end)
-            {quarter_stubs[3], quarter_mask[3], quarter_chi2[3]} <= {item_stubs, item_mask, item_chi2};
-    end
-
-    // Stage 0: count shared layers with every slot and the candidates ahead.
-    // The layer matches are kept nets, because ABC otherwise merges the
-    // equality into the count and chains it to five LUT levels.
-    (* keep *) wire [6*SLOTS-1:0] slot_shared;
-    (* keep *) wire [6*AHEAD-1:0] ahead_shared;
-    genvar z;
-
-    generate
-        for (z = 0; z < SLOTS; z = z + 1) begin : slot_match
-            assign slot_shared[6 * z +: 6] = shared(quarter_stubs[z / 12], quarter_mask[z / 12],
-                                                    slot_stubs[z], slot_mask[z]);
-        end
-        for (z = 1; z <= AHEAD; z = z + 1) begin : ahead_match
-            assign ahead_shared[6 * (z - 1) +: 6] = shared(stage_stubs[0], stage_mask[0], stage_stubs[z], stage_mask[z]);
-        end
-    endgenerate
-
-    reg [3:0]       slot_count [0:SLOTS-1];
-    reg [SLOTS-1:0] slot_better;
-    reg [3:0]       ahead_count [1:AHEAD];
-    reg [AHEAD:1]   ahead_better, ahead_same;
-    integer n, d, m, e, h;
-
-    always @(posedge clk) begin
-        for (n = 0; n < SLOTS; n = n + 1) begin
-            slot_count[n]  <= halves(slot_shared[6 * n +: 6]);
-            slot_better[n] <= slot_chi2[n] <= quarter_chi2[n / 12];
-        end
-        for (d = 1; d <= AHEAD; d = d + 1) begin
-            ahead_count[d]  <= halves(ahead_shared[6 * (d - 1) +: 6]);
-            ahead_better[d] <= stage_chi2[d] <= stage_chi2[0];
-            ahead_same[d]   <= stage_candidate[d] && stage_epoch[d] == stage_epoch[0];
-        end
-    end
-
-    // Stage 1: duplicate flags, which travel with the candidate to stage 6.
-    // The chi-square comparison joins them a stage later to keep this one
-    // short.
-    reg [SLOTS-1:0] slot_duplicate [2:6];
-    reg [SLOTS-1:0] slot_lower;
-    reg [AHEAD:1]   ahead_lower;
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg [AHEAD:1]   ahead_duplicate [2:6];
-    reg [AHEAD:1]   ahead_beaten [3:5];
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    // After an event end less than four stages ahead the filled bits are
-    // not yet cleared, so the candidate ignores every slot
-    reg fresh;
-
-    always @(posedge clk)
-        fresh <= |stage_end[3:1];
-
-    always @(posedge clk) begin
-        for (m = 0; m < SLOTS; m = m + 1)
-            slot_duplicate[2][m] <= !fresh && enough(slot_count[m], cfg_dup_share);
-        for (e = 1; e <= AHEAD; e = e + 1)
-            ahead_duplicate[2][e] <= ahead_same[e] && enough(ahead_count[e], cfg_dup_share);
-        slot_lower  <= slot_better;
-        ahead_lower <= ahead_better;
-        for (h = 3; h <= 6; h = h + 1)
-            slot_duplicate[h] <= slot_duplicate[h - 1];
-        for (h = 3; h <= 6; h = h + 1)
-            ahead_duplicate[h] <= ahead_duplicate[h - 1];
-        ahead_beaten[3] <= ahead_duplicate[2] & ahead_lower;
-        for (h = 4; h <= 5; h = h + 1)
-            ahead_beaten[h] <= ahead_beaten[h - 1];
-    end
-
-    // kept nets, so that ABC does not chain the variants through them
-    (* keep *) wire [SLOTS-1:0] slot_beaten = slot_duplicate[2] & slot_lower;
-    (* keep *) wire [AHEAD:1]   near_beaten = ahead_duplicate[2] & ahead_lower;
-
-    // Stage 2: mask the list for every outcome of the three decisions ahead.
-    // Variant v assumes that the candidates in stages 5, 4 and 3 take over
-    // as bits 2, 1 and 0 of v say. Pending entry j is the one decided j
-    // cycles before the candidate's stage 3, compared at distance j + 2.
-    reg [SLOTS-1:0] variant_duplicate [0:7];
-    reg [SLOTS-1:0] variant_beaten [0:7];
-    reg [9:2]       pending_duplicate [0:7];
-    reg [9:2]       pending_beaten [0:7];
-    reg [3:0]       third_duplicate, third_beaten;
-    reg [1:0]       second_duplicate, second_beaten;
-    reg [1:0]       next_second_duplicate, next_second_beaten;
-    integer v, j, s;
-
-    always @(posedge clk) begin
-        for (v = 0; v < 8; v = v + 1) begin
-            for (s = 0; s < SLOTS; s = s + 1) begin
-                variant_duplicate[v][s] <= slot_duplicate[2][s] && !(v[2] && slot_duplicate[5][s])
-                                        && !(v[1] && slot_duplicate[4][s]) && !(v[0] && slot_duplicate[3][s]);
-                variant_beaten[v][s]    <= slot_beaten[s] && !(v[2] && slot_duplicate[5][s])
-                                        && !(v[1] && slot_duplicate[4][s]) && !(v[0] && slot_duplicate[3][s]);
-            end
-            for (j = 2; j <= 9; j = j + 1) begin
-                pending_duplicate[v][j] <= ahead_duplicate[2][j + 2] && !(v[2] && ahead_duplicate[5][j - 1])
-                                        && !(v[1] && ahead_duplicate[4][j]) && !(v[0] && ahead_duplicate[3][j + 1]);
-                pending_beaten[v][j]    <= near_beaten[j + 2] && !(v[2] && ahead_duplicate[5][j - 1])
-                                        && !(v[1] && ahead_duplicate[4][j]) && !(v[0] && ahead_duplicate[3][j + 1]);
-            end
-        end
-        // the candidates decided three and two cycles ahead
-        for (v = 0; v < 4; v = v + 1) begin
-            third_duplicate[v] <= ahead_duplicate[2][3] && !(v[1] && ahead_duplicate[4][1])
-                               && !(v[0] && ahead_duplicate[3][2]);
-            third_beaten[v]    <= near_beaten[3] && !(v[1] && ahead_duplicate[4][1])
-                               && !(v[0] && ahead_duplicate[3][2]);
-        end
-        for (v = 0; v < 2; v = v + 1) begin
-            next_second_duplicate[v] <= ahead_duplicate[2][2] && !(v[0] && ahead_duplicate[3][1]);
-            next_second_beaten[v]    <= near_beaten[2] && !(v[0] && ahead_duplicate[3][1]);
-        end
-        second_duplicate <= next_second_duplicate;
-        second_beaten    <= next_second_beaten;
-    end
-
-    // Decision history. Stage 6 holds the outcome of the last decision, and
-    // alive[j] tells whether the entry decided j cycles ago is still in the
-    // list, without the kills of the last decision.
-    reg             replace_1, new_1, kept_1;
-    reg [9:2]       alive;
-    reg [SLOTS-1:0] filled;
-    reg [SLOTS-1:0] slot_set;
-    reg [SLOTS-1:0] position [3:9];
-    reg             kept_2, kept_3;
-
-    // Stage 3: reduce the list and the pending entries for every variant.
-    // The tree levels are kept nets, because ABC otherwise chains the
-    // reduction into five LUT levels.
-    reg  [1:0]  reduced_duplicate [0:7];
-    reg  [1:0]  reduced_beaten [0:7];
-    wire [63:0] reduce_state = {7'd0, kept_1, alive, filled};
-    genvar x, y;
-
-    generate
-        for (x = 0; x < 16; x = x + 1) begin : variant
-            wire [63:0] flags = x < 8 ? {7'd0, third_duplicate[x % 4], pending_duplicate[x % 8], variant_duplicate[x % 8]}
-                                      : {7'd0, third_beaten[x % 4], pending_beaten[x % 8], variant_beaten[x % 8]};
-            (* keep *) wire [31:0] pairs;
-            (* keep *) wire [7:0]  groups;
-            for (y = 0; y < 32; y = y + 1) begin : pair
-                assign pairs[y] = reduce_state[2 * y] && flags[2 * y] || reduce_state[2 * y + 1] && flags[2 * y + 1];
-            end
-            for (y = 0; y < 8; y = y + 1) begin : group
-                assign groups[y] = |pairs[4 * y +: 4];
-            end
-            always @(posedge clk)
-                if (x < 8)
-                    reduced_duplicate[x % 8] <= {|groups[7:4], |groups[3:0]};
-                else
-                    reduced_beaten[x % 8] <= {|groups[7:4], |groups[3:0]};
-        end
-    endgenerate
-
-    // Stage 4: pick the variant of the two decisions now known, leaving the
-    // one in stage 5 open
-    reg [3:0] choose;
-    reg [1:0] pick_duplicate, pick_beaten, choice_duplicate, choice_beaten;
-    integer c, a, b, p, q, r;
-
-    always @(*)
-        for (c = 0; c < 2; c = c + 1) begin
-            pick_duplicate[c] = (c == 1 && ahead_duplicate[4][1]) || (kept_1 && second_duplicate[c]);
-            pick_beaten[c]    = (c == 1 && ahead_beaten[4][1]) || (kept_1 && second_beaten[c]);
-            for (a = 0; a < 4; a = a + 1) begin
-                pick_duplicate[c] = pick_duplicate[c] || (choose[a] && |reduced_duplicate[2 * a + c]);
-                pick_beaten[c]    = pick_beaten[c] || (choose[a] && |reduced_beaten[2 * a + c]);
-            end
-        end
-
-    always @(posedge clk) begin
-        choice_duplicate <= pick_duplicate;
-        choice_beaten    <= pick_beaten;
-    end
-
-    // Stage 5: decide
-    reg             duplicate, beaten, full, take_over, take_new, lost;
-    reg [SLOTS-1:0] next_slot;
-    reg             used_up, overflow;
-
-    always @(*) begin
-        duplicate = replace_1 ? choice_duplicate[1] : choice_duplicate[0] || (new_1 && ahead_duplicate[5][1]);
-        beaten    = replace_1 ? choice_beaten[1] : choice_beaten[0] || (new_1 && ahead_beaten[5][1]);
-        full      = !stage_end[6] && (used_up || (next_slot[SLOTS-1] && new_1));
-        take_over = stage_candidate[5] && duplicate && !beaten;
-        take_new  = stage_candidate[5] && !duplicate && !full;
-        lost      = stage_candidate[5] && !duplicate && full;
-    end
-
-    reg ended_overflow_6, ended_overflow_7;
-
-    always @(posedge clk) begin
-        ended_overflow_6 <= overflow || lost;
-        ended_overflow_7 <= ended_overflow_6;
-        if (rst) begin
-            replace_1    <= 1'b0;
-            new_1        <= 1'b0;
-            kept_1       <= 1'b0;
-            choose       <= 4'b0001;
-            overflow     <= 1'b0;
-        end else begin
-            replace_1    <= take_over;
-            new_1        <= take_new;
-            kept_1       <= take_over || take_new;
-            for (b = 0; b < 4; b = b + 1)
-                choose[b] <= replace_1 == b[1] && take_over == b[0];
-            overflow <= !stage_end[5] && (overflow || lost);
-        end
-    end
-
-    // Beside stage 5: the slots of the candidate's pending duplicates, from
-    // the entries as they will be in stage 6. The entries decided one and
-    // two cycles before give their whole set, whose lowest member is their
-    // slot and whose others they emptied.
-    // The gates are registered a cycle early without the kill of the last
-    // decision, which is applied in front of the fanout to the slots.
-    reg [9:3]       near_gate, gate;
-    reg [SLOTS-1:0] pending_slots;
-    reg             second_gate;
-
-    integer o;
-
-    always @(posedge clk) begin
-        near_gate[3] <= kept_1 && ahead_duplicate[4][2];
-        for (o = 4; o <= 9; o = o + 1)
-            near_gate[o] <= alive[o - 2] && !(replace_1 && ahead_duplicate[6][o - 3]) && ahead_duplicate[4][o - 1];
-    end
-
-    always @(*)
-        for (p = 3; p <= 9; p = p + 1)
-            gate[p] = near_gate[p] && !(replace_1 && ahead_duplicate[6][p - 2]);
-
-    // two entries per LUT, kept apart so that ABC does not chain them
-    (* keep *) wire [4*SLOTS-1:0] pending_pairs;
-    wire [SLOTS-1:0] pending_next = pending_pairs[0 +: SLOTS] | pending_pairs[SLOTS +: SLOTS]
-                                  | pending_pairs[2*SLOTS +: SLOTS] | pending_pairs[3*SLOTS +: SLOTS];
-
-    assign pending_pairs[0 +: SLOTS]       = (gate[3] ? slot_set : {SLOTS{1'b0}})
-                                           | (gate[4] ? position[3] : {SLOTS{1'b0}});
-    assign pending_pairs[SLOTS +: SLOTS]   = (gate[5] ? position[4] : {SLOTS{1'b0}})
-                                           | (gate[6] ? position[5] : {SLOTS{1'b0}});
-    assign pending_pairs[2*SLOTS +: SLOTS] = (gate[7] ? position[6] : {SLOTS{1'b0}})
-                                           | (gate[8] ? position[7] : {SLOTS{1'b0}});
-    assign pending_pairs[3*SLOTS +: SLOTS] = gate[9] ? position[8] : {SLOTS{1'b0}};
-
-    // An entry whose event end has passed stage 6 is not filled, because
-    // the bits belong to the next event by then
-    reg stale;
-
-    always @(posedge clk) begin
-        pending_slots <= pending_next;
-        second_gate   <= kept_1 && ahead_duplicate[5][1];
-        stale         <= |stage_end[FILL-1:5];
-    end
-
-    // Stage 6: the slots of every duplicate
-    reg [SLOTS-1:0] duplicate_slots;
-    reg             fill;
-
-    always @(*) begin
-        duplicate_slots = (filled & slot_duplicate[6]) | (second_gate ? slot_set : {SLOTS{1'b0}}) | pending_slots;
-        fill = alive[9] && !(replace_1 && ahead_duplicate[6][8]) && !stale;
-    end
-
-    always @(posedge clk) begin
-        if (rst) begin
-            slot_set     <= {SLOTS{1'b0}};
-            alive        <= 8'd0;
-            filled       <= {SLOTS{1'b0}};
-            next_slot    <= {{SLOTS-1{1'b0}}, 1'b1};
-            used_up      <= 1'b0;
-            kept_2       <= 1'b0;
-            kept_3       <= 1'b0;
-        end else begin
-            slot_set  <= replace_1 ? duplicate_slots : new_1 ? next_slot : {SLOTS{1'b0}};
-            kept_2    <= kept_1;
-            kept_3    <= kept_2;
-            alive[2]  <= kept_1;
-            for (q = 3; q <= 9; q = q + 1)
-                alive[q] <= alive[q - 1] && !(replace_1 && ahead_duplicate[6][q - 2]);
-            if (stage_end[6]) begin
-                filled       <= {SLOTS{1'b0}};
-                next_slot    <= {{SLOTS-1{1'b0}}, 1'b1};
-                used_up      <= 1'b0;
-            end else begin
-                filled <= (filled & ~(replace_1 ? slot_duplicate[6] : {SLOTS{1'b0}}))
-                        | (fill ? position[9] : {SLOTS{1'b0}});
-                if (new_1) begin
-                    next_slot <= {next_slot[SLOTS-2:0], 1'b0};
-                    used_up   <= used_up || next_slot[SLOTS-1];
-                end
-            end
-        end
-    end
-
-    // count the set bits of a byte
     function [3:0] count_byte;
         input [7:0] bits;
         integer i;
@@ -451,76 +88,362 @@ module fit_duplicates (
         end
     endfunction
 
-    // Stage 7: the slot is the lowest of the set. At an event end the list
-    // is counted without the set, plus one for its lowest member. The
-    // lowest slot is searched in a copy of the set that loads for kept
-    // candidates only, so that it is placed at the borrow chain rather
-    // than among the users of the set.
-    reg [SLOTS-1:0] slot_choice, kept_list, kept_list_next, ended_filled;
-    reg [SLOTS-1:0] below;
-    reg [23:0]      ended_partial;
-    reg             ended_any;
-    integer g;
+    // Slot contents. A take-over is written into every slot of its set, so
+    // an emptied slot holds a copy of the track that emptied it.
+    reg [47:0] slot_key  [0:SLOTS-1];
+    reg [19:0] slot_chi2 [0:SLOTS-1];
+
+    // Decision state, written in stage 3. used is a thermometer of the slots
+    // taken by new tracks in this event, and set_4 and set_5 are the slot sets
+    // of the candidates in stages 4 and 5 (empty unless kept).
+    reg [SLOTS-1:0] used, next_slot;
+    reg [SLOTS-1:0] set_4, set_5;
+    reg             take_4, new_4, kept_4, kept_5;
+
+    // carry the candidates down the stages
+    reg [5:0]  stage_candidate, stage_end;
+    reg [2:0]  stage_epoch [0:5];
+    reg [47:0] stage_key   [0:3];
+    reg [19:0] stage_chi2  [0:3];
+    reg [2:0]  epoch;
+    integer k;
+
+    always @(posedge clk) begin
+        stage_key[0]   <= stored_key(item_stubs, item_mask);
+        stage_chi2[0]  <= item_chi2;
+        stage_epoch[0] <= epoch;
+        for (k = 1; k <= 3; k = k + 1) begin
+            stage_key[k]  <= stage_key[k - 1];
+            stage_chi2[k] <= stage_chi2[k - 1];
+        end
+        for (k = 1; k <= 5; k = k + 1)
+            stage_epoch[k] <= stage_epoch[k - 1];
+        if (rst) begin
+            stage_candidate <= 6'd0;
+            stage_end       <= 6'd0;
+            epoch           <= 3'd0;
+        end else begin
+            stage_candidate <= {stage_candidate[4:0], item_candidate};
+            stage_end       <= {stage_end[4:0], item_end};
+            if (item_end)
+                epoch <= epoch + 3'd1;
+        end
+    end
+
+    // word and descriptor wait in a ring until stage 5
+    reg [109:0] ring [0:15];
+    reg [3:0]   ring_pointer, ring_read;
+    reg [109:0] ring_out;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ring_pointer <= 4'd0;
+            ring_read    <= 4'd11;
+        end else begin
+            ring_pointer <= ring_pointer + 4'd1;
+            ring_read    <= ring_read + 4'd1;
+        end
+        ring[ring_pointer] <= {item_word, item_descriptor};
+        ring_out <= ring[ring_read];
+    end
+
+    // Copies of stage 0 for each quarter of the slots, to cut the fanout.
+    // Each copy loads on another condition, because Yosys merges identical
+    // registers. The contents of a cycle without a candidate are not used.
+    reg [47:0] quarter_key  [0:3];
+    reg [19:0] quarter_chi2 [0:3];
+
+    always @(posedge clk) begin
+        if (item_candidate)
+            {quarter_key[0], quarter_chi2[0]} <= {probe_key(item_stubs, item_mask), item_chi2};
+        if (item_candidate || item_end)
+            {quarter_key[1], quarter_chi2[1]} <= {probe_key(item_stubs, item_mask), item_chi2};
+        if (item_candidate || rst)
+            {quarter_key[2], quarter_chi2[2]} <= {probe_key(item_stubs, item_mask), item_chi2};
+        if (item_candidate || !item_end)
+            {quarter_key[3], quarter_chi2[3]} <= {probe_key(item_stubs, item_mask), item_chi2};
+    end
+
+    // Stage 0: count shared layers with every slot. The layer matches and
+    // their 2-bit pieces are kept nets, because ABC otherwise chains the
+    // 8-bit equality to four LUT levels and merges it into the count. The
+    // χ² test is written as candidate >= kept, because Yosys builds kept <=
+    // candidate from the carry chain and a 20-bit equality, about 15 LUTs
+    // more a slot.
+    (* keep *) wire [24*SLOTS-1:0] slot_pieces;
+    (* keep *) wire [6*SLOTS-1:0]  slot_match;
+    genvar z, u;
+
+    generate
+        for (z = 0; z < SLOTS; z = z + 1) begin : slot_compare
+            for (u = 0; u < 24; u = u + 1) begin : piece
+                assign slot_pieces[24 * z + u] = quarter_key[z / 12][2 * u +: 2] == slot_key[z][2 * u +: 2];
+            end
+            for (u = 0; u < 6; u = u + 1) begin : layer
+                assign slot_match[6 * z + u] = &slot_pieces[24 * z + 4 * u +: 4];
+            end
+        end
+    endgenerate
+
+    // A slot is live when a new track of this event has taken it. An end
+    // marker up to three ahead has not cleared used yet (that happens in its
+    // stage 3), so every slot is ignored then.
+    reg [4*SLOTS-1:0] slot_half;
+    reg [SLOTS-1:0]   slot_live, slot_beatable;
+    reg               fresh;
+    integer n;
+
+    always @(*)
+        fresh = stage_end[1] || stage_end[2] || stage_end[3];
 
     always @(posedge clk)
-        if (replace_1 || new_1)
-            slot_choice <= replace_1 ? duplicate_slots : next_slot;
+        for (n = 0; n < SLOTS; n = n + 1) begin
+            slot_half[4 * n +: 4] <= halves(slot_match[6 * n +: 6]);
+            slot_live[n]          <= used[n] && !fresh;
+            slot_beatable[n]      <= used[n] && !fresh && quarter_chi2[n / 12] >= slot_chi2[n];
+        end
+
+    // The four candidates in flight, whose writes the slots do not hold yet,
+    // are compared with the arriving item a cycle before stage 0, so that
+    // their flags are registers when they fan out to the slots in stage 1.
+    (* keep *) wire [23:0] direct_match;
+    wire [47:0] item_key = probe_key(item_stubs, item_mask);
+
+    generate
+        for (z = 1; z <= 4; z = z + 1) begin : direct_compare
+            assign direct_match[6 * (z - 1) +: 6] = shared_layers(item_key, stage_key[z - 1]);
+        end
+    endgenerate
+
+    reg [15:0] direct_half;
+    reg [4:1]  direct_lower, direct_same, direct_dup, direct_beaten;
+    integer d;
+
+    always @(posedge clk) begin
+        for (d = 1; d <= 4; d = d + 1) begin
+            direct_half[4 * (d - 1) +: 4] <= halves(direct_match[6 * (d - 1) +: 6]);
+            direct_lower[d]  <= item_chi2 >= stage_chi2[d - 1];
+            direct_same[d]   <= stage_candidate[d - 1] && stage_epoch[d - 1] == epoch;
+            direct_dup[d]    <= direct_same[d] && enough(direct_half[4 * (d - 1) +: 4], cfg_dup_share);
+            direct_beaten[d] <= direct_same[d] && enough(direct_half[4 * (d - 1) +: 4], cfg_dup_share)
+                             && direct_lower[d];
+        end
+    end
+
+    // Stage 1: duplicate and beaten flags. A slot written by the candidate
+    // three or four ahead takes its direct flag instead of the compare with
+    // the old contents. The count test, the patch and the live slots are
+    // kept nets that meet in one LUT, because ABC otherwise chains them to
+    // five LUT levels.
+    reg [SLOTS-1:0] view_dup, view_beaten;
+    reg [3:1]       near_dup_2, near_beaten_2;
+
+    (* keep *) wire [SLOTS-1:0] slot_enough, patch_dup, patch_beaten, open_live, open_beatable;
+
+    generate
+        for (z = 0; z < SLOTS; z = z + 1) begin : slot_view
+            assign slot_enough[z]   = enough(slot_half[4 * z +: 4], cfg_dup_share);
+            assign patch_dup[z]     = set_4[z] ? direct_dup[3] : set_5[z] && direct_dup[4];
+            assign patch_beaten[z]  = set_4[z] ? direct_beaten[3] : set_5[z] && direct_beaten[4];
+            assign open_live[z]     = !set_4[z] && !set_5[z] && slot_live[z];
+            assign open_beatable[z] = !set_4[z] && !set_5[z] && slot_beatable[z];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        view_dup      <= patch_dup | open_live & slot_enough;
+        view_beaten   <= patch_beaten | open_beatable & slot_enough;
+        near_dup_2    <= direct_dup[3:1];
+        near_beaten_2 <= direct_beaten[3:1];
+    end
+
+    // Stage 2: reduce for both outcomes of the candidate one ahead, which
+    // decides in this cycle. If it takes over, the slots of its set are
+    // masked: those of the candidate two ahead by its direct flag, those of
+    // the candidate three ahead by its direct flag while that one is still
+    // in the list, and the others by its own view. The direct flag of the
+    // candidate one ahead joins the reductions here. Every level of the
+    // trees is a kept net, so that each is four LUTs deep, because ABC
+    // otherwise chains the reduction and the flags of the candidates ahead.
+    reg [SLOTS-1:0] view_dup_3, view_kept_3;
+    reg [2:1]       near_dup_3;
+    reg             near_dup_4;
+    reg             take_dup, new_dup, drop_dup, take_beaten, new_beaten, drop_beaten;
+    integer         r;
+
+    (* keep *) wire            alive_3 = kept_5 && !(take_4 && near_dup_4);
+    (* keep *) wire            two_dup = kept_4 && near_dup_2[2] && !near_dup_3[1];
+    (* keep *) wire            two_beaten = kept_4 && near_beaten_2[2] && !near_dup_3[1];
+    (* keep *) wire            three_dup = alive_3 && near_dup_2[3] && !near_dup_3[2];
+    (* keep *) wire            three_beaten = alive_3 && near_beaten_2[3] && !near_dup_3[2];
+    (* keep *) wire            kept_two_dup = kept_4 && near_dup_2[2];
+    (* keep *) wire            kept_two_beaten = kept_4 && near_beaten_2[2];
+
+    (* keep *) wire [SLOTS-1:0]   take_terms_dup, take_terms_beaten;
+    (* keep *) wire [SLOTS/2-1:0] all_pairs_dup, all_pairs_beaten;
+    (* keep *) wire [11:0]        take_groups_dup, take_groups_beaten;
+    (* keep *) wire [5:0]         all_groups_dup, all_groups_beaten;
+    (* keep *) wire [3:0]         take_quarters_dup, take_quarters_beaten;
+    (* keep *) wire [1:0]         all_halves_dup, all_halves_beaten;
+    genvar y;
+
+    generate
+        for (y = 0; y < SLOTS; y = y + 1) begin : take_term
+            assign take_terms_dup[y]    = view_dup[y] && !view_dup_3[y] && !set_4[y] && !set_5[y];
+            assign take_terms_beaten[y] = view_beaten[y] && !view_dup_3[y] && !set_4[y] && !set_5[y];
+        end
+        for (y = 0; y < SLOTS / 2; y = y + 1) begin : all_pair
+            assign all_pairs_dup[y]    = view_dup[2 * y] && !set_4[2 * y] || view_dup[2 * y + 1] && !set_4[2 * y + 1];
+            assign all_pairs_beaten[y] = view_beaten[2 * y] && !set_4[2 * y]
+                                      || view_beaten[2 * y + 1] && !set_4[2 * y + 1];
+        end
+        for (y = 0; y < 12; y = y + 1) begin : take_group
+            assign take_groups_dup[y]    = |take_terms_dup[4 * y +: 4];
+            assign take_groups_beaten[y] = |take_terms_beaten[4 * y +: 4];
+        end
+        for (y = 0; y < 6; y = y + 1) begin : all_group
+            assign all_groups_dup[y]    = |all_pairs_dup[4 * y +: 4];
+            assign all_groups_beaten[y] = |all_pairs_beaten[4 * y +: 4];
+        end
+    endgenerate
+
+    assign take_quarters_dup    = {|take_groups_dup[11:9], |take_groups_dup[8:6] || near_dup_2[1],
+                                   |take_groups_dup[5:3] || three_dup, |take_groups_dup[2:0] || two_dup};
+    assign take_quarters_beaten = {|take_groups_beaten[11:9], |take_groups_beaten[8:6] || near_beaten_2[1],
+                                   |take_groups_beaten[5:3] || three_beaten, |take_groups_beaten[2:0] || two_beaten};
+    assign all_halves_dup       = {|all_groups_dup[5:3], |all_groups_dup[2:0] || kept_two_dup};
+    assign all_halves_beaten    = {|all_groups_beaten[5:3], |all_groups_beaten[2:0] || kept_two_beaten};
+
+    always @(posedge clk) begin
+        take_dup    <= |take_quarters_dup;
+        new_dup     <= |all_halves_dup || near_dup_2[1];
+        drop_dup    <= |all_halves_dup;
+        take_beaten <= |take_quarters_beaten;
+        new_beaten  <= |all_halves_beaten || near_beaten_2[1];
+        drop_beaten <= |all_halves_beaten;
+        for (r = 0; r < SLOTS; r = r + 1)
+            view_kept_3[r] <= set_4[r] ? near_dup_2[2] : view_dup[r];
+        view_dup_3 <= view_dup;
+        near_dup_3 <= near_dup_2[2:1];
+        near_dup_4 <= near_dup_3[1];
+    end
+
+    // Stage 3: decide with the outcome of the candidate one ahead. A
+    // take-over's set is every slot it is a duplicate of, whose lowest
+    // member is its slot. The set is formed beside the decision as a kept
+    // net, so that the decision reaches the slot sets through one LUT.
+    reg             duplicate, beaten, take_over, take_new, lost;
+    reg [SLOTS-1:0] set_next;
+    reg             overflow, overflow_4;
+    integer         e;
+
+    (* keep *) wire [SLOTS-1:0] take_set = set_4 & {SLOTS{near_dup_3[1]}} | ~set_4 & view_kept_3;
 
     always @(*) begin
-        below          = slot_choice - {{SLOTS-1{1'b0}}, 1'b1};
-        kept_list_next = kept_2 ? (kept_list & ~slot_choice) | (slot_choice & ~below) : kept_list;
+        duplicate = take_4 ? take_dup : new_4 ? new_dup : drop_dup;
+        beaten    = take_4 ? take_beaten : new_4 ? new_beaten : drop_beaten;
+        take_over = stage_candidate[3] && duplicate && !beaten;
+        take_new  = stage_candidate[3] && !duplicate && !used[SLOTS-1];
+        lost      = stage_candidate[3] && !duplicate && used[SLOTS-1];
+        for (e = 0; e < SLOTS; e = e + 1)
+            set_next[e] = take_over && take_set[e] || take_new && next_slot[e];
     end
 
     always @(posedge clk) begin
-        position[3] <= slot_choice & ~below;
-        for (r = 4; r <= 9; r = r + 1)
-            position[r] <= position[r - 1];
-        if (stage_end[7]) begin
-            ended_filled <= kept_list_next;
-            ended_any    <= kept_2;
-            for (g = 0; g < 6; g = g + 1)
-                ended_partial[4 * g +: 4] <= count_byte(kept_list[8 * g +: 8] & ~slot_set[8 * g +: 8]);
+        overflow_4 <= overflow || lost;
+        if (rst) begin
+            set_4     <= {SLOTS{1'b0}};
+            set_5     <= {SLOTS{1'b0}};
+            take_4    <= 1'b0;
+            new_4     <= 1'b0;
+            kept_4    <= 1'b0;
+            kept_5    <= 1'b0;
+            used      <= {SLOTS{1'b0}};
+            next_slot <= {{SLOTS-1{1'b0}}, 1'b1};
+            overflow  <= 1'b0;
+        end else begin
+            set_4  <= set_next;
+            set_5  <= set_4;
+            take_4 <= take_over;
+            new_4  <= take_new;
+            kept_4 <= take_over || take_new;
+            kept_5 <= kept_4;
+            if (stage_end[3]) begin
+                used      <= {SLOTS{1'b0}};
+                next_slot <= {{SLOTS-1{1'b0}}, 1'b1};
+            end else if (take_new) begin
+                used      <= {used[SLOTS-2:0], 1'b1};
+                next_slot <= {next_slot[SLOTS-2:0], 1'b0};
+            end
+            overflow <= !stage_end[3] && (overflow || lost);
         end
-        if (rst || stage_end[7])
-            kept_list <= {SLOTS{1'b0}};
-        else
-            kept_list <= kept_list_next;
     end
 
-    // Stage 8: write the contents and the track word. The written stubs
-    // are a copy of stage 8, loaded for candidates only, because Yosys
-    // would merge a plain copy, and stage 8 itself must stay near the
-    // direct comparisons rather than fan out to every slot.
-    reg [41:0] write_stubs;
-    reg [5:0]  write_mask;
-    reg [19:0] write_chi2;
+    // Stage 4: write the slot contents, find the lowest slot of the set. The
+    // written key is a copy loaded for candidates only, because Yosys would
+    // merge a plain copy, and stage 3 must stay near the direct comparisons
+    // rather than fan out to every slot.
+    reg [47:0]      write_key;
+    reg [19:0]      write_chi2;
+    reg [SLOTS-1:0] position_5;
+    reg             overflow_5;
     integer w;
 
     always @(posedge clk)
-        if (stage_candidate[WRITE-1]) begin
-            write_stubs <= stage_stubs[WRITE-1];
-            write_mask  <= stage_mask[WRITE-1];
-            write_chi2  <= stage_chi2[WRITE-1];
+        if (stage_candidate[3]) begin
+            write_key  <= stage_key[3];
+            write_chi2 <= stage_chi2[3];
         end
 
     always @(posedge clk) begin
         for (w = 0; w < SLOTS; w = w + 1)
-            if (kept_3 && position[3][w]) begin
-                slot_stubs[w] <= write_stubs;
-                slot_mask[w]  <= write_mask;
-                slot_chi2[w]  <= write_chi2;
+            if (set_4[w]) begin
+                slot_key[w]  <= write_key;
+                slot_chi2[w] <= write_chi2;
             end
+        if (rst)
+            position_5 <= {SLOTS{1'b0}};
+        else
+            position_5 <= set_4 & ~(set_4 - {{SLOTS-1{1'b0}}, 1'b1});
+        overflow_5 <= overflow_4;
+    end
+
+    // Stage 5: the output list holds the lowest slot of each set. At an end
+    // marker the list is taken after its own candidate and cleared for the
+    // next one.
+    reg  [SLOTS-1:0] filled;
+    wire [SLOTS-1:0] filled_next = (filled & ~set_5) | position_5;
+    reg  [SLOTS-1:0] ended_filled;
+    reg  [23:0]      ended_partial;
+    reg              ended_valid, ended_overflow;
+    reg  [2:0]       ended_bank;
+    reg  [45:0]      ended_descriptor;
+    integer g;
+
+    always @(posedge clk) begin
+        if (rst || stage_end[5])
+            filled <= {SLOTS{1'b0}};
+        else
+            filled <= filled_next;
+        ended_valid      <= !rst && stage_end[5];
+        ended_filled     <= filled_next;
+        ended_bank       <= stage_epoch[5];
+        ended_descriptor <= ring_out[45:0];
+        ended_overflow   <= overflow_5;
     end
 
     always @(posedge clk) begin
-        track_write   <= !rst && kept_3;
-        track_address <= {stage_epoch[WRITE][2:0], encode(position[3])};
-        track_data    <= write_word;
+        track_write   <= !rst && kept_5;
+        track_address <= {stage_epoch[5], encode(position_5)};
+        track_data    <= ring_out[109:46];
     end
 
-    // add the counts in two steps, then report the ended event
-    reg        ended_overflow_8, ended_overflow_9;
-    reg        count_valid, count_any;
+    // count the ended list in three steps, then report the event
+    reg        partial_valid, partial_overflow;
+    reg [2:0]  partial_bank;
+    reg [45:0] partial_descriptor;
+    reg [47:0] partial_filled;
+    reg        count_valid, count_overflow;
     reg [2:0]  count_bank;
     reg [45:0] count_descriptor;
     reg [47:0] count_filled;
@@ -528,13 +451,21 @@ module fit_duplicates (
     integer t;
 
     always @(posedge clk) begin
-        ended_overflow_8 <= ended_overflow_7;
-        ended_overflow_9 <= ended_overflow_8;
-        count_valid      <= !rst && stage_end[WRITE];
-        count_bank       <= stage_epoch[WRITE][2:0];
-        count_descriptor <= write_descriptor;
-        count_filled     <= ended_filled;
-        count_any        <= ended_any;
+        partial_valid      <= !rst && ended_valid;
+        partial_bank       <= ended_bank;
+        partial_descriptor <= ended_descriptor;
+        partial_filled     <= ended_filled;
+        partial_overflow   <= ended_overflow;
+        for (g = 0; g < 6; g = g + 1)
+            ended_partial[4 * g +: 4] <= count_byte(ended_filled[8 * g +: 8]);
+    end
+
+    always @(posedge clk) begin
+        count_valid      <= !rst && partial_valid;
+        count_bank       <= partial_bank;
+        count_descriptor <= partial_descriptor;
+        count_filled     <= partial_filled;
+        count_overflow   <= partial_overflow;
         for (t = 0; t < 3; t = t + 1)
             count_pairs[5 * t +: 5] <= {1'b0, ended_partial[8 * t +: 4]} + {1'b0, ended_partial[8 * t + 4 +: 4]};
     end
@@ -544,9 +475,8 @@ module fit_duplicates (
         done_bank       <= count_bank;
         done_descriptor <= count_descriptor;
         done_filled     <= count_filled;
-        done_overflow   <= ended_overflow_9;
-        done_count      <= {1'b0, count_pairs[4:0]} + {1'b0, count_pairs[9:5]} + {1'b0, count_pairs[14:10]}
-                         + {5'd0, count_any};
+        done_overflow   <= count_overflow;
+        done_count      <= {1'b0, count_pairs[4:0]} + {1'b0, count_pairs[9:5]} + {1'b0, count_pairs[14:10]};
     end
 
 endmodule

@@ -8,37 +8,38 @@ import sys
 
 UNIT = "tb/fit/run_fit.py"
 DUPLICATES = "tb/fit/run_duplicates.py"
-HAZARDS = "back-to-back,chains,replacement,killed,old slots,48th,event ends"
+HAZARDS = "back-to-back,chains,replacement,killed,old slots,48th,event ends,in-flight,take-over chains"
 
 # file, original text, planted text, testbench, cases that must catch it
 FAULTS = [
-    # the variant of the list misses the kill of the candidate one ahead
+    # the take-over variant misses the kill of the candidate one ahead
     ("rtl/fit/fit_duplicates.v",
-     "variant_duplicate[v][s] <= slot_duplicate[2][s] && !(v[2] && slot_duplicate[5][s])\n"
-     "                                        && !(v[1] && slot_duplicate[4][s]) && !(v[0] && slot_duplicate[3][s]);",
-     "variant_duplicate[v][s] <= slot_duplicate[2][s] && !(v[2] && slot_duplicate[5][s])\n"
-     "                                        && !(v[1] && slot_duplicate[4][s]);",
+     "assign take_terms_dup[y]    = view_dup[y] && !view_dup_3[y] && !set_4[y] && !set_5[y];",
+     "assign take_terms_dup[y]    = view_dup[y] && !set_4[y] && !set_5[y];",
      DUPLICATES, HAZARDS),
-    # the slot set of a pending entry is taken from the wrong distance
+    # the slots of the candidates three and four ahead take each other's flags
     ("rtl/fit/fit_duplicates.v",
-     "near_gate[o] <= alive[o - 2] && !(replace_1 && ahead_duplicate[6][o - 3]) && ahead_duplicate[4][o - 1];",
-     "near_gate[o] <= alive[o - 2] && !(replace_1 && ahead_duplicate[6][o - 3]) && ahead_duplicate[4][o];",
+     "assign patch_dup[z]     = set_4[z] ? direct_dup[3] : set_5[z] && direct_dup[4];",
+     "assign patch_dup[z]     = set_4[z] ? direct_dup[4] : set_5[z] && direct_dup[3];",
      DUPLICATES, HAZARDS),
-    # the variant is picked with the two known decisions swapped
-    ("rtl/fit/fit_duplicates.v", "choose[b] <= replace_1 == b[1] && take_over == b[0];",
-     "choose[b] <= replace_1 == b[0] && take_over == b[1];", DUPLICATES, HAZARDS),
-    # a pending entry is killed by comparison with its neighbour
-    ("rtl/fit/fit_duplicates.v", "alive[q] <= alive[q - 1] && !(replace_1 && ahead_duplicate[6][q - 2]);",
-     "alive[q] <= alive[q - 1] && !(replace_1 && ahead_duplicate[6][q - 1]);", DUPLICATES, HAZARDS),
+    # the variants of a take-over and of a new track one ahead are swapped
+    ("rtl/fit/fit_duplicates.v",
+     "duplicate = take_4 ? take_dup : new_4 ? new_dup : drop_dup;",
+     "duplicate = new_4 ? take_dup : take_4 ? new_dup : drop_dup;",
+     DUPLICATES, HAZARDS),
+    # the candidate three ahead counts as killed by a comparison with its neighbour
+    ("rtl/fit/fit_duplicates.v", "wire            alive_3 = kept_5 && !(take_4 && near_dup_4);",
+     "wire            alive_3 = kept_5 && !(take_4 && near_dup_3[1]);", DUPLICATES, HAZARDS),
     # a tie drops the kept track instead of the candidate
-    ("rtl/fit/fit_duplicates.v", "slot_better[n] <= slot_chi2[n] <= quarter_chi2[n / 12];",
-     "slot_better[n] <= slot_chi2[n] < quarter_chi2[n / 12];", DUPLICATES, HAZARDS),
-    # the list of the previous event is seen three stages after its end
-    ("rtl/fit/fit_duplicates.v", "fresh <= |stage_end[3:1];", "fresh <= |stage_end[2:1];",
+    ("rtl/fit/fit_duplicates.v", "slot_beatable[n]      <= used[n] && !fresh && quarter_chi2[n / 12] >= slot_chi2[n];",
+     "slot_beatable[n]      <= used[n] && !fresh && quarter_chi2[n / 12] > slot_chi2[n];", DUPLICATES, HAZARDS),
+    # the list of the previous event is seen when its end is three ahead
+    ("rtl/fit/fit_duplicates.v", "fresh = stage_end[1] || stage_end[2] || stage_end[3];",
+     "fresh = stage_end[1] || stage_end[2];",
      DUPLICATES, HAZARDS),
-    # the filled bits lose the kills of the last decision
-    ("rtl/fit/fit_duplicates.v", "filled <= (filled & ~(replace_1 ? slot_duplicate[6] : {SLOTS{1'b0}}))",
-     "filled <= (filled & ~(replace_1 ? slot_duplicate[5] : {SLOTS{1'b0}}))", DUPLICATES, HAZARDS),
+    # the output list keeps the slots that a take-over emptied
+    ("rtl/fit/fit_duplicates.v", "wire [SLOTS-1:0] filled_next = (filled & ~set_5) | position_5;",
+     "wire [SLOTS-1:0] filled_next = filled | position_5;", DUPLICATES, HAZARDS),
     ("rtl/fit/fit_fitter.v", "negative ? 9'h100 : 9'h0ff;", "negative ? 9'h100 : 9'h0fe;", UNIT, "arith"),
     ("rtl/fit/fit_unit.v", "(out_mask == 6'h3f ? fit_pass_6[out_turn] : fit_pass_5[out_turn])",
      "fit_pass_6[out_turn]", UNIT, "cuts"),

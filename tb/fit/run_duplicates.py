@@ -231,6 +231,65 @@ def case_list():
             for _ in range(3):
                 b.end()
 
+    @add("a take-over of two slots, then two more tracks at every pair of in-flight distances")
+    def in_flight(rng, b):
+        for first_gap in range(6):
+            for second_gap in range(6):
+                for middle in ("better", "worse", "new"):
+                    for last in ("first", "middle", "both"):
+                        old_one = track([1, 1, 1, 7, 7, 7], 5000)
+                        old_two = track([8, 8, 8, 2, 2, 2], 6000)
+                        used = [old_one, old_two]
+                        b.add(old_one)
+                        b.add(old_two)
+                        # the two old tracks reach the slots before the take-over compares
+                        for _ in range(6):
+                            used.append(distinct(rng, used))
+                            b.add(used[-1])
+                        joined = track([1, 1, 1, 2, 2, 2], 4000)
+                        b.add(joined)
+                        # fill a gap with new tracks when it is even, with idle cycles when it is odd
+                        for gap in (first_gap, second_gap):
+                            if gap % 2:
+                                b.gap(gap)
+                            else:
+                                for _ in range(gap):
+                                    used.append(distinct(rng, used))
+                                    b.add(used[-1])
+                            if gap is first_gap:
+                                if middle == "new":
+                                    second = distinct(rng, used)
+                                else:
+                                    second = track([1, 1, 1, 3, 3, 3], 3000 if middle == "better" else 4500)
+                                used.append(second)
+                                b.add(second)
+                        chi2 = rng.choice([100, 3500, 4000, 9000])
+                        if last == "first":
+                            b.add(track([4, 4, 4, 2, 2, 2], chi2))
+                        elif last == "middle":
+                            b.add(track([5, 5, 5] + second["stubs"][3:], chi2))
+                        else:
+                            b.add(track([1, 1, 1] + second["stubs"][3:], chi2))
+                        b.add(distinct(rng, used))
+                        b.end()
+
+    @add("take-over chains of halves copied from the tracks just before, full rate")
+    def half_chains(rng, b):
+        for _ in range(300):
+            event = []
+            for _ in range(rng.randrange(6, 12)):
+                # each half is new or copied from one of the last four tracks
+                stubs = []
+                for half in range(2):
+                    if event and rng.random() < 0.7:
+                        stubs += rng.choice(event[-4:])["stubs"][3 * half:3 * half + 3]
+                    else:
+                        stubs += [rng.randrange(120) for _ in range(3)]
+                candidate = track(stubs, rng.randrange(6))
+                event.append(candidate)
+                b.add(candidate)
+            b.end()
+
     def random_events(rng, b, count, alphabet, near, gap):
         for _ in range(count):
             event = []

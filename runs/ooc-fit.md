@@ -6,7 +6,87 @@ The fit unit runs on the 150 MHz core clock, so it must reach 200 MHz alone. Eve
     make fit-ooc-duplicates    # the kept list alone
     make fit-ooc-fitter        # one fitter alone
 
-The unit meets 200 MHz on seed 4 only. The kept-list decision loop that limited it at 1dd423a is gone, and the unit now reaches 186.64 to 201.29 MHz over four seeds, against 144.24 MHz on seed 1 before. The worst paths left are cones that ABC maps one or two LUT levels deeper than they are written, in the unit's track word, the fitters' clamp and the kept list's variants, listed under Remaining paths.
+The cell counts of the kept list by function come from `make fit-duplicates-resources`.
+
+The kept list rebuilt in the working tree meets 200 MHz alone on four seeds (Duplicate removal rebuilt). The unit figures below are from the tree before it. The unit meets 200 MHz on seed 4 only. The kept-list decision loop that limited it at 1dd423a is gone, and the unit now reaches 186.64 to 201.29 MHz over four seeds, against 144.24 MHz on seed 1 before. The worst paths left are cones that ABC maps one or two LUT levels deeper than they are written, in the unit's track word, the fitters' clamp and the kept list's variants, listed under Remaining paths.
+
+## Duplicate removal rebuilt
+
+In the whole design the duplicate removal took 8,239 LUT4 equivalents and 7,173 flip-flops, against the 2,000 LUTs of the requirements' row for the duplicate removal and track link (runs/resources.md, Whole design with every unit). `make fit-duplicates-resources` synthesizes `fit_duplicates` alone (`synth_ecp5 -nowidelut`) and `tb/fit/duplicates_resources.py` charges each cell to the registers it feeds, as runs/resources.md does for the link. The columns are LUT4 equivalents (a CCU2C counts two, a DPR16X4 four) and flip-flops:
+
+| Function | LUT4 eq. at af3f897 | FF at af3f897 | LUT4 eq. after | FF after |
+|---|---|---|---|---|
+| Slot compare, layer matches and half counts | 2,700 | 192 | 1,632 | 192 |
+| Slot compare, χ² (480 CCU2C) and live slots | 1,669 | 96 | 1,057 | 96 |
+| Direct compares with the candidates ahead (11 before, 4 after) | 1,116 | 125 | 342 | 32 |
+| Duplicate flags, masked variants and reductions | 1,730 | 1,144 | 804 | 207 |
+| Decision, pending and slot sets, filled bits | 480 | 207 | 131 | 247 |
+| Lowest slot, position history, output list and count | 350 | 722 | 223 | 489 |
+| Slot contents (keys and χ² of 48 slots) | 48 | 3,264 | 0 | 3,264 |
+| Candidate pipeline and compare copies | 7 | 1,234 | 33 | 643 |
+| Track word ring (28 DPR16X4) and track write | 153 | 189 | 156 | 189 |
+| Total | 8,259 | 7,173 | 4,383 | 5,359 |
+
+The 8,259 of this synthesis and the 8,239 of the whole design differ because the whole design was synthesized with `-noflatten`. The compare with the 48 slots took 4,369. Of that, 709 LUT4 were a 20-bit equality that Yosys adds to every `kept <= candidate` test beside the carry chain, and about 1,070 were ABC chaining the layer equality into the count. The eight masked variants of the three outcomes ahead with their sixteen reductions, the eleven direct compares and the position history of nine decisions made up most of the rest. There was no 48-way multiplexer of the track words. The words already waited in LUT RAM and went to the writer's block RAM at the slot address, so nothing was to be gained there.
+
+The rule, the order and the ports are unchanged. The new kept list is described in the specification (Datapath rules, Duplicate removal pipeline). The changes are these:
+
+* A take-over writes its track into every slot of its duplicate set. The other slots of the set are empty by the rule and never reused, so the copies are not seen outside, and the lowest slot of each set is the slot that the rule names. The loop then needs neither the lowest slot nor alive bits nor a position history. The lowest slot is found after the decision, for the output only.
+* The slots are written in stage 4, five stages after the compare, so four candidates are in flight instead of eleven. Their direct compares are made with the arriving item a cycle before stage 0, so that the flags are registers when they fan out to the slots.
+* Only the outcome of the candidate one ahead is speculative, with two variants (take-over or not). The outcomes two to four ahead are decided and enter as slot sets, by priority of the latest writer.
+* The χ² test is written as candidate >= kept, which uses the carry chain only.
+* The 2-bit pieces of the layer equality, the layer matches, the count test and every level of the reduction trees are kept nets.
+
+The design was reviewed before the RTL was written. The review's cycle model agreed with the model's duplicate removal in every case, and its findings were taken in:
+
+* An absent layer is stored as 8'h00 and compared as 8'h7f, so that plain key equality never counts it as shared.
+* `full` is the thermometer bit written at the decision, not a copy of it.
+* The window after an end marker in which every slot is ignored, and the cycle in which the ended list is taken, are stated in the RTL and the specification.
+
+The review's area estimate of about 5,600 LUT4 equivalents for the first version was close to the 5,222 measured on it, and the χ² rewrite and the kept equality pieces brought that down to 4,248 before the timing fixes below added 135.
+
+### Runs of the rebuilt list
+
+Every run is the kept list alone, with the commands of `flow/ooc.sh` at 200 MHz, on snapshots of the working tree on 703a3a4 kept in build/fit-dup (seeds 1 to 4 side by side). `make fit-ooc-duplicates FIT_SEED=n` repeats a run on the checked-out file. Each row names the change made before the run.
+
+| Version | Change | LUT4 eq. | FF | Seeds 1 to 4 (MHz) | Worst path |
+|---|---|---|---|---|---|
+| 1 | first RTL | 5,222 | 5,272 | 175.44, 172.09, 175.72, 165.15 | direct count test of the candidates three and four ahead, fanned out to the 48 slot patches in stage 1, 5 LUTs and two 1.2 to 1.8 ns routes |
+| 2 | direct compares a cycle earlier, χ² as candidate >= kept | 4,434 | 5,211 | 196.58, 207.21, 209.64, 207.34 | seed 1: layer equality chained to four LUTs, then the count |
+| 3 | equality pieces kept | 4,248 | 5,211 | 191.20, 208.38, 181.23, 198.02 | seeds 1 and 4: decision through three LUTs, a 1.4 to 1.7 ns route to the 48 slot sets, then two LUTs. Seed 3: stage 2 tree merged with the flags ahead, 5 LUTs |
+| 4 | set beside the decision as a kept net, trees of four kept levels | 4,260 | 5,212 | 198.57, 206.83, 208.25, 200.60 | seed 1: count test chained with the patch, 5 LUTs |
+| 5 | count test kept, live slots in stage 0 | 4,346 | 5,260 | 196.04, 198.26, 193.69, 198.65 | count test kept at three LUTs, then two, with a 1.4 to 1.6 ns route |
+| 6 | patch and live slots as kept nets meeting the count in one LUT, byte counts a cycle later | 4,383 | 5,359 | 215.10, 214.55, 205.00, 218.29 | see below |
+
+Version 6 is the working tree. Its worst paths are 4.58 to 4.88 ns:
+
+    seed 1: count test into the stage 1 view, 4.65 ns
+    Info:    routing  1.37  4.35 Net slot_enough[31] (62,56) -> (61,45)
+    Info:      setup  0.00  4.65 Source view_dup_TRELLIS_FF_Q_31.DI
+    seed 2: borrow chain of the lowest slot, 4.66 ns
+    Info:      logic  0.18  4.54 Source position_5_TRELLIS_FF_Q_1_DI_LUT4_Z_45.F
+    seed 3: stage 2 take-over tree, four kept levels, 4.88 ns
+    Info:    routing  1.20  4.58 Net take_quarters_beaten[3] (75,47) -> (61,48)
+    Info:      setup  0.00  4.88 Source take_beaten_TRELLIS_FF_Q.DI
+    seed 4: slot number of the track address into the set/reset input, 4.58 ns
+    Info:      setup  0.29  4.58 Source track_address_TRELLIS_FF_Q_4.LSR
+
+nextpnr reports 4,738 TRELLIS_COMB, 5,359 TRELLIS_FF and 28 TRELLIS_RAMW for version 6. The kept list of af3f897 was run with the same commands on seeds 1 to 4 for the comparison below. It reached 193.09, 187.51, 190.80 and 195.39 MHz with 8,573 TRELLIS_COMB, and its worst paths were the slot comparison and the direct comparisons chained to five LUTs (seeds 1 to 3, 5.18 to 5.33 ns) and the borrow chain of the slot search (seed 4).
+
+| | af3f897 | Working tree |
+|---|---|---|
+| LUT4 equivalents (Yosys) | 8,259 | 4,383 |
+| Flip-flops | 7,173 | 5,359 |
+| Candidates in flight | 11 | 4 |
+| Masked variants | 8 per flag | 2 per flag |
+| fmax, seeds 1 to 4 (MHz) | 193.09, 187.51, 190.80, 195.39 | 215.10, 214.55, 205.00, 218.29 |
+| Header after the last combination (cycles) | 39 | 38 |
+
+The kept list is still more than twice the 2,000 LUTs of the requirements' row, which also holds the track link. The compare of one candidate with 48 slots alone needs about 2,600 LUT4 equivalents at one candidate per cycle (34 LUT4 for six 8-bit equalities and the half counts, and 10 CCU2C for the χ² test, per slot), and the slot contents are 3,264 flip-flops. Meeting the row would need a slower compare or fewer slots, which the rate and the 48 cap rule out.
+
+The working tree passes every test of the unit with `FIT_BUILD=build/fit-dup`: `make fit-lint`, `fit-init-check`, `fit-sim` (14 cases, the corrupted reference caught), `fit-model-sim` (1), `fit-cases` (13 model cases, bit-exact), `fit-duplicates` (17 cases, also with `--seed 2` and `--seed 3`), `fit-netlist-sim` (5 cases on the generic netlist) and `fit-mutants` (10 of 10 planted faults caught). Two hazard cases were added to `tb/fit/run_duplicates.py`: a take-over of two slots followed by two more tracks after every pair of gaps from 0 to 5 cycles (idle or filled with new tracks), and take-over chains whose halves are copied from the last four tracks at full rate. Both also pass on the kept list of af3f897. The seven planted faults of the kept list were planted again in the new RTL with the same intent (a variant without the kill of the candidate one ahead, the flags of two distances swapped, the variants of two outcomes swapped, a wrong kill test for the candidate three ahead, the tie rule, the window after an end marker, the emptied slots left in the output list). The wrong kill test of the candidate three ahead (fault 3) escaped the earlier cases and is caught only by the take-over chains:
+
+    ok   fault 3 caught: take-over chains of halves copied from the tracks just before, full rate: event 145: filled 000000000007, expected 000000000003
 
 ## Results per seed
 
@@ -20,6 +100,8 @@ Before is the unit at 1dd423a, the last commit that changed rtl/fit. After is th
 | 4 | not run | 201.29 | met: the slot set copy through the 48-bit borrow chain into the kept list, 4.97 ns |
 
 ## Kept list
+
+This section and the runs below describe the kept list up to af3f897, which the working tree replaces (Duplicate removal rebuilt, above).
 
 At 1dd423a the kept list decided each candidate against the list left by the one before, in one cycle. The reduction over the 48 slots (does the candidate have a duplicate, is it beaten) fed the next decision's filled bits (run 16):
 
@@ -127,6 +209,8 @@ Runs 40 to 43 (nextpnr) and the synthesis counts (Yosys, LUT4 plus two per CCU2C
 | Four fitters | 3,480 | 8,160 | 44 | 80 | 8,000 LUTs, 32 EBR, 96 multipliers |
 | Duplicate removal (`fit_duplicates`) | 8,199 (6,947 LUT4, 626 CCU2C) and 28 DPR16X4 | 7,173 | 0 | 0 | 2,000 LUTs and 2 EBR with the track link |
 | Duplicate removal, nextpnr run 38a | 8,625 TRELLIS_COMB and 28 TRELLIS_RAMW | 7,173 | 0 | 0 | |
+| Duplicate removal rebuilt (`make fit-duplicates-resources`, working tree) | 4,271 (3,159 LUT4, 556 CCU2C) and 28 DPR16X4 | 5,359 | 0 | 0 | |
+| Duplicate removal rebuilt, nextpnr version 6 | 4,738 TRELLIS_COMB and 28 TRELLIS_RAMW | 5,359 | 0 | 0 | |
 | Unit | 12,379 (8,517 LUT4, 1,931 CCU2C) and 102 DPR16X4 | 16,397 | 46 | 80 | |
 | Unit, nextpnr runs 40 to 43 | 13,601 TRELLIS_COMB and 102 TRELLIS_RAMW | 16,397 | 46 | 80 | |
 | Unit at 1dd423a, nextpnr run 16 | 11,078 TRELLIS_COMB and 74 TRELLIS_RAMW | 12,012 | 46 | 80 | |
@@ -139,14 +223,14 @@ The kept list is four times the estimate for duplicate removal and track link. I
 
 `make fit-latency` runs one event at full rate and counts the clock edges from the last combination to the header and to the last track word:
 
-| Tracks | `comb_end` | Header | Last word | Header at 1dd423a | Last word at 1dd423a |
-|---|---|---|---|---|---|
-| 1 | with the last combination | 39 | 40 | 35 | 36 |
-| 10 | with the last combination | 39 | 49 | 35 | 45 |
-| 48 | with the last combination | 39 | 87 | 35 | 83 |
-| 48 | one cycle later | 40 | 88 | 36 | 84 |
+| Tracks | `comb_end` | Header | Last word | Header at af3f897 | Last word at af3f897 | Header at 1dd423a | Last word at 1dd423a |
+|---|---|---|---|---|---|---|---|
+| 1 | with the last combination | 38 | 39 | 39 | 40 | 35 | 36 |
+| 10 | with the last combination | 38 | 48 | 39 | 49 | 35 | 45 |
+| 48 | with the last combination | 38 | 86 | 39 | 87 | 35 | 83 |
+| 48 | one cycle later | 39 | 87 | 40 | 88 | 36 | 84 |
 
-The specification's budget for the fit, the duplicate removal and the results to the framer is 40 core cycles. The header arrives 39 cycles after the last combination when `comb_end` comes with it, 4 more than at 1dd423a: the kept list takes 2, the count of the ended list 1 and the product register 1. The last track word follows the header by one cycle per track, so with 48 tracks it arrives 87 cycles after the last combination, 47 over the budget, as it was 43 over at 1dd423a. The budget is met only if it counts to the header, which is the word the framer needs to start the frame.
+The working-tree figures are from `make fit-latency FIT_BUILD=build/fit-dup` with the rebuilt kept list. The specification's budget for the fit, the duplicate removal and the results to the framer is 40 core cycles. The header arrives 38 cycles after the last combination when `comb_end` comes with it. The rebuilt kept list writes its tracks three cycles earlier than before, but the count of the ended list takes one cycle more, so the header gains one cycle. The last track word follows the header by one cycle per track, so with 48 tracks it arrives 86 cycles after the last combination, 46 over the budget. The budget is met only if it counts to the header, which is the word the framer needs to start the frame. The specification (Latency and cycle budget) gives the worst case with the measured 86 cycles at 150 and 125 MHz.
 
 ## Earlier runs
 
@@ -191,5 +275,7 @@ The constant RAM to multiplier paths run from a register to a register with no l
 
 
 ## Not checked
+
+The rebuilt kept list was run out of context alone. The whole unit (`make fit-ooc`) and the full design were not run with it, so its timing beside the fitters and its effect on the full-design routing are not known. The stage 1 compare and the stage 2 trees rely on keep attributes, which fix the shape of the cones in this Yosys version only. Hold was not checked.
 
 Seeds 2 to 4 of 1dd423a were not run. After runs 40 to 44 the loop index of the gate registers in `fit_duplicates` was renamed, because Yosys kept a dead register for an index shared by two processes and warned of conflicting drivers. The logic is the same, and the runs were not repeated. Hold was not checked. The DSP block's internal path between its registers is not in nextpnr's timing model. Only the worst path of each run is reported, so the margin of the other paths is not known. The unit was not run in the full design.
