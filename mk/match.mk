@@ -3,10 +3,10 @@
 MATCH_BUILD := build/match
 MATCH_RTL := rtl/match/match_lutram.v rtl/match/match_bank_ram.v rtl/match/match_engine.v rtl/match/match_group.v rtl/match/match_unit.v
 
-.PHONY: match-test match-lint match-init match-init-check match-sim match-bank-test match-synth match-ooc-engine match-ooc match-resources
+.PHONY: match-test match-lint match-init match-init-check match-sim match-sim-cells match-bank-test match-synth match-flops match-ooc-engine match-ooc match-resources
 test: match-test
 
-match-test: match-lint match-init-check match-sim match-bank-test
+match-test: match-lint match-init-check match-sim match-sim-cells match-bank-test
 
 # write the EBR contents include from the model's engine files
 match-init:
@@ -34,6 +34,10 @@ match-lint:
 match-sim:
 	python3 tb/match/run_match.py $(MATCH_BUILD)/planted --seed 1 --corrupt
 
+# the planted case on the synthesis branches, with the LUT4 cells in Yosys' model and the behavioural EBR
+match-sim-cells:
+	python3 tb/match/run_match.py $(MATCH_BUILD)/cells --seed 1 --cells
+
 # random events on the model's bank
 match-bank-test:
 	python3 tb/match/run_match.py $(MATCH_BUILD)/bank --bank data/bank_e --events 16
@@ -46,6 +50,10 @@ match-synth:
 	  tee -o $(MATCH_BUILD)/synth/unit.stat stat"
 	python3 tb/match/synth_counts.py $(MATCH_BUILD)/synth/unit.stat
 	python3 tb/match/check_initval.py $(MATCH_BUILD)/synth/unit.json --prefix data/bank_e
+
+# flip-flops of the unit grouped by what they hold
+match-flops: match-synth
+	python3 tb/match/flop_groups.py $(MATCH_BUILD)/synth/unit.json
 
 # one engine alone at the core clock's third-over target
 match-ooc-engine:

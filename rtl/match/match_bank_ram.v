@@ -18,7 +18,15 @@ module match_bank_ram #(
 
     localparam ADDRESSES = 448;
 
+    // Use the behavioural model when BEHAVIOURAL_EBR is defined, so the
+    // synthesis branches of the other files can be simulated on their own
 `ifdef SYNTHESIS
+`ifndef BEHAVIOURAL_EBR
+`define MATCH_BANK_EBR
+`endif
+`endif
+
+`ifdef MATCH_BANK_EBR
 
     // Instantiate the EBR with its output register, which Yosys does not
     // infer. Without it the 4.3 ns clock-to-output of the read port leaves

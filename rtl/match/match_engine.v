@@ -10,26 +10,26 @@ module match_engine #(
     input  wire         cmd_load,
     input  wire         cmd_slot,
     input  wire [8:0]   cmd_address,
-    input  wire [95:0]  cmd_data,
+    input  wire [95:0]  load_data,
 
-    input  wire         bank_write,
-    input  wire [13:0]  bank_address,
-    input  wire [53:0]  bank_data,
+    input  wire [1:0]   write_lane,
+    input  wire [8:0]   write_address,
+    input  wire [53:0]  write_data,
 
     input  wire [1:0]   pull_lane,
 
     output reg  [1:0]   fired,
-    output reg  [59:0]  road
+    output wire [59:0]  road
 );
 
-    // Register the load near the engine. The strobe and write address are
-    // kept once per lane because each copy drives 24 RAM write ports, and the
-    // keep attribute stops Yosys from merging them with other engines'. The
-    // read address goes to the EBR straight from the group's register, which
-    // leaves a cycle for the lookup below.
+    // Register the load strobe near the engine. The strobe and write address
+    // are kept once per lane because each copy drives 24 RAM write ports, and
+    // the keep attribute stops Yosys from merging them with other engines'.
+    // The load word and the bank write come straight from the group's
+    // registers. The read address goes to the EBR straight from the group's
+    // register too, which leaves a cycle for the lookup below.
     reg        load_lane0, load_lane1;
     reg [3:0]  load_address_lane0, load_address_lane1;
-    reg [95:0] load_data;
 
     (* keep *)
     always @(posedge clk) begin
@@ -41,23 +41,6 @@ module match_engine #(
     always @(posedge clk) begin
         load_lane1 <= cmd_load;
         load_address_lane1 <= cmd_address[3:0];
-    end
-
-    (* keep *)
-    always @(posedge clk)
-        load_data <= cmd_data;
-
-    // Decode bank writes for this engine
-    reg [1:0]  write_lane;
-    reg [8:0]  write_address;
-    reg [53:0] write_data;
-
-    (* keep *)
-    always @(posedge clk) begin
-        write_lane[0] <= bank_write && bank_address[4:1] == ENGINE && !bank_address[0];
-        write_lane[1] <= bank_write && bank_address[4:1] == ENGINE && bank_address[0];
-        write_address <= bank_address[13:5];
-        write_data <= bank_data;
     end
 
     // Pattern RAM, {lane 1, lane 0} per address, read in two cycles
@@ -127,14 +110,36 @@ module match_engine #(
                                     : pair[2 * k] | (word3[9 * k + 8] & pair[2 * k + 1]);
     end
 
-    function majority;
-        input [5:0] mask;
-        majority = mask == 6'h3f || mask == 6'h3e || mask == 6'h3d || mask == 6'h3b
-                || mask == 6'h37 || mask == 6'h2f || mask == 6'h1f;
-    endfunction
+    wire [1:0] majority;
+    genvar lane;
+
+    generate
+        for (lane = 0; lane < 2; lane = lane + 1) begin : vote
+            wire [2:0] low = match[6 * lane +: 3];
+            wire [2:0] high = match[6 * lane + 3 +: 3];
+            wire       low_all, low_two, high_all, high_two;
+
+`ifdef SYNTHESIS
+            // Instantiate the 5-of-6 vote as LUT4 cells, two levels after the
+            // match, because abc chains it three deep. Five of six match when
+            // one half matches fully and the other at least twice.
+            LUT4 #(.INIT(16'h8080)) all0 (.A(low[0]), .B(low[1]), .C(low[2]), .D(1'b0), .Z(low_all));
+            LUT4 #(.INIT(16'hE8E8)) two0 (.A(low[0]), .B(low[1]), .C(low[2]), .D(1'b0), .Z(low_two));
+            LUT4 #(.INIT(16'h8080)) all1 (.A(high[0]), .B(high[1]), .C(high[2]), .D(1'b0), .Z(high_all));
+            LUT4 #(.INIT(16'hE8E8)) two1 (.A(high[0]), .B(high[1]), .C(high[2]), .D(1'b0), .Z(high_two));
+            LUT4 #(.INIT(16'hF888)) five (.A(low_all), .B(high_two), .C(low_two), .D(high_all), .Z(majority[lane]));
+`else
+            assign low_all = &low;
+            assign low_two = low[0] && low[1] || low[0] && low[2] || low[1] && low[2];
+            assign high_all = &high;
+            assign high_two = high[0] && high[1] || high[0] && high[2] || high[1] && high[2];
+            assign majority[lane] = low_all && high_two || low_two && high_all;
+`endif
+        end
+    endgenerate
 
     always @(posedge clk)
-        fired <= {majority(match[11:6]), majority(match[5:0])};
+        fired <= majority;
 
     // Latch the words of a readout slot
     reg [107:0] latch_word;
@@ -146,11 +151,14 @@ module match_engine #(
             latch_mask <= match;
         end
 
-    // Drive the road bus when pulled
-    always @(posedge clk)
-        road <= pull_lane[0] ? {latch_mask[5:0], latch_word[53:0]}
-              : pull_lane[1] ? {latch_mask[11:6], latch_word[107:54]}
-              : 60'd0;
+    // Drive the road bus when pulled. The group registers it. The keep
+    // attribute stops synthesis from folding this select into the group's
+    // merge, which made a deeper tree across the engines.
+    (* keep *) wire [59:0] lane_road = pull_lane[0] ? {latch_mask[5:0], latch_word[53:0]}
+                                     : pull_lane[1] ? {latch_mask[11:6], latch_word[107:54]}
+                                     : 60'd0;
+
+    assign road = lane_road;
 
 endmodule
 

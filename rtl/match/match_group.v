@@ -10,7 +10,7 @@ module match_group #(
     input  wire         cmd_load,
     input  wire         cmd_slot,
     input  wire [8:0]   cmd_address,
-    input  wire [95:0]  cmd_data,
+    input  wire [95:0]  load_data,
 
     input  wire         bank_write,
     input  wire [13:0]  bank_address,
@@ -24,24 +24,29 @@ module match_group #(
     output reg  [59:0]  road
 );
 
-    // Stage the broadcast once per group. The keep attribute stops the four
-    // groups' copies, which share their inputs, from being merged.
+    // Stage the broadcast once per group. The load word and the bank write
+    // go from these registers straight to the engines' RAMs. The keep
+    // attribute stops the four groups' copies, which share their inputs,
+    // from being merged.
     reg        group_load, group_slot;
     reg [8:0]  group_address;
     reg [95:0] group_data;
-    reg        group_bank_write;
-    reg [13:0] group_bank_address;
+    reg [7:0]  group_bank_write;
+    reg [8:0]  group_bank_address;
     reg [53:0] group_bank_data;
     reg [7:0]  group_pull_lanes;
+    localparam [4:0] FIRST_LANE = 8 * GROUP;
+    integer    lane;
 
     (* keep *)
     always @(posedge clk) begin
         group_load <= cmd_load;
         group_slot <= cmd_slot;
         group_address <= cmd_address;
-        group_data <= cmd_data;
-        group_bank_write <= bank_write && bank_address[4:3] == GROUP;
-        group_bank_address <= bank_address;
+        group_data <= load_data;
+        for (lane = 0; lane < 8; lane = lane + 1)
+            group_bank_write[lane] <= bank_write && bank_address[4:0] == FIRST_LANE + lane[4:0];
+        group_bank_address <= bank_address[13:5];
         group_bank_data <= bank_data;
         group_pull_lanes <= pull_lanes;
     end
@@ -65,10 +70,10 @@ module match_group #(
                 .cmd_load(group_load),
                 .cmd_slot(group_slot),
                 .cmd_address(group_address),
-                .cmd_data(group_data),
-                .bank_write(group_bank_write),
-                .bank_address(group_bank_address),
-                .bank_data(group_bank_data),
+                .load_data(group_data),
+                .write_lane(group_bank_write[2 * i +: 2]),
+                .write_address(group_bank_address),
+                .write_data(group_bank_data),
                 .pull_lane(group_pull_lanes[2 * i +: 2]),
                 .fired(engine_fired[2 * i +: 2]),
                 .road(engine_road[60 * i +: 60])
@@ -76,7 +81,8 @@ module match_group #(
         end
     endgenerate
 
-    // Gather fired bits and merge the road bus
+    // Gather fired bits and merge the road bus. At most one lane is pulled
+    // in a cycle, so the engines' road words are ORed.
     integer k;
     reg [3:0] count;
 

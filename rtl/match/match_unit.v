@@ -29,7 +29,6 @@ module match_unit #(
 );
 
     localparam ADDRESSES = 448;
-    localparam COPIES = 24;
 
     // Register the inputs. Transfers during reset are dropped here, so the
     // first cycle after reset is accepted like any other.
@@ -52,69 +51,145 @@ module match_unit #(
         bank_word <= bank_data;
     end
 
-    // Build the hit bitmap, one quarter of a layer (64 codes) per block. The
-    // snapshot quarter is a ring of 16 words of 4 bits that turns every
-    // cycle, so the broadcast takes a fixed word and needs no multiplexer.
-    reg  [1535:0] fill, snapshot;
-    reg  [COPIES-1:0] clear;
-    genvar c;
+    // Build the hit bitmap in two LUT RAM banks per layer, 16 rows of 16
+    // bits at g[5:2]. One bank fills while the other holds the closed event
+    // until its words are broadcast, and the banks swap when a close takes
+    // the snapshot. Flags in registers mark the rows written since the fill
+    // bank was cleared, so a clear takes one cycle and never waits for the
+    // RAM, and a row without its flag reads as zero. Row w is broadcast word
+    // w, so the load reads the snapshot bank at tap_index.
+    reg  [3:0]  tap_index;
+    wire [95:0] broadcast_word;
+    wire        snapshot_free_next = !snapshot_busy_next && !event_full_next && !(close_valid && !rst);
+    wire        take = close_valid && !rst && snapshot_free;
+    genvar l;
 
     generate
-        for (c = 0; c < COPIES; c = c + 1) begin : quarter
-            localparam integer QUARTER = c % 4;
-            reg        hit_take, snapshot_take;
-            reg  [7:0] code;
+        for (l = 0; l < 6; l = l + 1) begin : layer
+            reg         hit_take, clear, bank, free;
+            reg  [3:0]  row_address, tap;
+            reg  [15:0] row_hit, bit_hit;
+            reg  [15:0] filled, held;
+            wire [15:0] row0, row1;
 
-            // Keep one copy of the input registers per quarter. The keep
-            // attribute stops Yosys from merging the copies again.
+            // Decide the swap from this layer's copy of the free flag, to
+            // keep one register from driving all six layers
+            wire        swap = close_valid && !rst && free;
+
+            // Keep the input and bank registers once per layer. The keep
+            // attribute stops Yosys from merging the copies again. The row and
+            // the bit are also registered one-hot for the write below.
             (* keep *)
             always @(posedge clk) begin
-                hit_take <= hit_valid[c / 4] && !rst;
-                code <= hit_gray[8 * (c / 4) +: 8];
-                clear[c] <= close_valid || rst;
-                snapshot_take <= close_valid && !rst && snapshot_free;
+                hit_take <= hit_valid[l] && !rst;
+                row_address <= hit_gray[8 * l + 2 +: 4];
+                row_hit <= 16'd1 << hit_gray[8 * l + 2 +: 4];
+                bit_hit <= 16'd1 << {hit_gray[8 * l + 6 +: 2], hit_gray[8 * l +: 2]};
+                clear <= close_valid || rst;
+                free <= snapshot_free_next;
+                bank <= rst ? 1'b0 : bank ^ swap;
+                tap <= swap ? 4'd0 : tap + 4'd1;
             end
 
-            // Predecode the code
-            (* keep *) wire [15:0] low = hit_take && code[7:6] == QUARTER[1:0] ? 16'd1 << code[3:0] : 16'd0;
-            (* keep *) wire [3:0]  high = 4'd1 << code[5:4];
-            wire [63:0] hits = {{16{high[3]}} & low, {16{high[2]}} & low,
-                                {16{high[1]}} & low, {16{high[0]}} & low};
-            wire [63:0] ring = snapshot[64 * c +: 64];
+            // Set the hit bit in its row
+            wire        write = hit_take && !clear;
+            wire [7:0]  old_pair;
+            wire        old_low, old_high;
+            wire [15:0] next0, next1;
+            genvar p, j;
 
+`ifdef SYNTHESIS
+            // Instantiate the row flag lookup and the merge as LUT4 cells, so
+            // the write data is three LUT levels deep. Left to itself, abc
+            // shares the last OR of the flag lookup among the 32 write data
+            // bits and makes it four.
+            for (p = 0; p < 8; p = p + 1) begin : pair
+                LUT4 #(.INIT(16'hF888)) lookup (
+                    .A(row_hit[2 * p]), .B(filled[2 * p]),
+                    .C(row_hit[2 * p + 1]), .D(filled[2 * p + 1]),
+                    .Z(old_pair[p])
+                );
+            end
+
+            LUT4 #(.INIT(16'hFFFE)) low (
+                .A(old_pair[0]), .B(old_pair[1]), .C(old_pair[2]), .D(old_pair[3]), .Z(old_low)
+            );
+
+            LUT4 #(.INIT(16'hFFFE)) high (
+                .A(old_pair[4]), .B(old_pair[5]), .C(old_pair[6]), .D(old_pair[7]), .Z(old_high)
+            );
+
+            for (j = 0; j < 16; j = j + 1) begin : merge
+                LUT4 #(.INIT(16'hFFE0)) bank0 (
+                    .A(old_low), .B(old_high), .C(row0[j]), .D(bit_hit[j]), .Z(next0[j])
+                );
+
+                LUT4 #(.INIT(16'hFFE0)) bank1 (
+                    .A(old_low), .B(old_high), .C(row1[j]), .D(bit_hit[j]), .Z(next1[j])
+                );
+            end
+`else
+            for (p = 0; p < 8; p = p + 1) begin : pair
+                assign old_pair[p] = row_hit[2 * p] && filled[2 * p] || row_hit[2 * p + 1] && filled[2 * p + 1];
+            end
+
+            assign old_low = old_pair[3:0] != 4'd0;
+            assign old_high = old_pair[7:4] != 4'd0;
+
+            for (j = 0; j < 16; j = j + 1) begin : merge
+                assign next0[j] = (old_low || old_high) && row0[j] || bit_hit[j];
+                assign next1[j] = (old_low || old_high) && row1[j] || bit_hit[j];
+            end
+`endif
+
+            match_lutram fill0 (
+                .clk(clk),
+                .write(write && !bank),
+                .write_address(row_address),
+                .write_data(next0),
+                .read_address(bank ? tap : row_address),
+                .read_data(row0)
+            );
+
+            match_lutram fill1 (
+                .clk(clk),
+                .write(write && bank),
+                .write_address(row_address),
+                .write_data(next1),
+                .read_address(bank ? row_address : tap),
+                .read_data(row1)
+            );
+
+            // Track the written rows. The snapshot's flags turn with the
+            // tap, so the flag of the row being read is always held[0].
             always @(posedge clk) begin
-                fill[64 * c +: 64] <= clear[c] ? 64'd0 : fill[64 * c +: 64] | hits;
-                snapshot[64 * c +: 64] <= snapshot_take ? fill[64 * c +: 64] : {ring[3:0], ring[63:4]};
+                if (clear)
+                    filled <= 16'd0;
+                else if (write)
+                    filled <= filled | row_hit;
+
+                if (swap && clear)
+                    held <= 16'd0;
+                else if (swap)
+                    held <= write ? filled | row_hit : filled;
+                else
+                    held <= {held[0], held[15:1]};
             end
+
+            // Read the snapshot bank
+            assign broadcast_word[16 * l +: 16] = !held[0] ? 16'd0 : bank ? row0 : row1;
         end
     endgenerate
 
-    // Select the broadcast word. A load that starts in the close cycle takes
-    // word 0 from the bitmap itself, because the snapshot is written only at
-    // the end of that cycle. Word 1 of the snapshot is at the tap in the next
-    // cycle, and the ring brings the others in turn.
-    reg  [3:0]  tap_index;
-    reg  [5:0]  queue_empty;
-    reg  [95:0] broadcast_word;
-    integer l, q, r;
-
-    always @*
-        for (l = 0; l < 6; l = l + 1)
-            for (q = 0; q < 4; q = q + 1)
-                for (r = 0; r < 4; r = r + 1)
-                    broadcast_word[16 * l + 4 * q + r] = clear[4 * l] && queue_empty[l]
-                        ? fill[256 * l + 64 * q + r]
-                        : snapshot[256 * l + 64 * q + 4 + r];
-
     always @(posedge clk)
-        tap_index <= quarter[0].snapshot_take ? 4'd1 : tap_index + 4'd1;
+        tap_index <= take ? 4'd0 : tap_index + 4'd1;
 
     // Decide a cycle ahead whether a close may take the snapshot: it must be
     // free, the event queue must have room, and no close may precede it in
     // the cycle before. The last rule keeps the decision to one register.
     always @(posedge clk) begin
-        snapshot_free <= !snapshot_busy_next && !event_full_next && !(close_valid && !rst);
-        snapshot_taken <= close_valid && !rst && snapshot_free;
+        snapshot_free <= snapshot_free_next;
+        snapshot_taken <= take;
     end
 
     // Event queue, in close order. The occupancy is kept as a thermometer
@@ -158,7 +233,7 @@ module match_unit #(
 
     reg         cmd_load, cmd_sweep, cmd_slot;
     reg  [8:0]  cmd_address;
-    reg  [95:0] cmd_data;
+    reg  [95:0] cmd_data, load_word;
 
     reg         marker_slot, marker_end;
     reg         end_pending;
@@ -199,18 +274,7 @@ module match_unit #(
     wire start = start_bypass || start_load;
 
     wire       event_pop_next = !rst_q && (start_dropped || issue_end);
-    wire       event_empty_next = rst_q || (!event_push && (event_pop ? !event_fill[1] : !event_fill[0]));
     assign     event_full_next = !rst_q && !event_pop && (event_fill[3] || (close_take && event_fill[2]));
-
-    genvar e;
-
-    generate
-        for (e = 0; e < 6; e = e + 1) begin : empty
-            (* keep *)
-            always @(posedge clk)
-                queue_empty[e] <= event_empty_next;
-        end
-    endgenerate
 
     // Sequence loads, sweep addresses and readout slots
     always @(posedge clk) begin
@@ -225,7 +289,6 @@ module match_unit #(
         cmd_slot <= !rst_q && issue_slot;
         cmd_address <= issue_slot ? slot_first[46:38]
                      : issue_sweep ? sweep_address
-                     : start_bypass ? 9'd0
                      : {5'd0, tap_index};
         cmd_data <= broadcast_word;
 
@@ -255,6 +318,11 @@ module match_unit #(
             hold_zero <= hold == 5'd1;
         end
     end
+
+    // Hold the load word one more cycle. The groups stage it once and feed
+    // the RAMs directly, while the engines' write strobes take two stages.
+    always @(posedge clk)
+        load_word <= cmd_data;
 
     // Track the event queue and the snapshot
     always @(posedge clk) begin
@@ -301,7 +369,7 @@ module match_unit #(
                 .cmd_load(cmd_load),
                 .cmd_slot(cmd_slot),
                 .cmd_address(cmd_address),
-                .cmd_data(cmd_data),
+                .load_data(load_word),
                 .bank_write(bank_take),
                 .bank_address(bank_index),
                 .bank_data(bank_word),
@@ -511,11 +579,16 @@ module match_unit #(
         align_summary[2] <= align_summary[1];
     end
 
+    // Merge the groups' road buses
+    reg  [59:0] road_word;
+
+    always @(posedge clk)
+        road_word <= group_road[59:0] | group_road[119:60] | group_road[179:120] | group_road[239:180];
+
     // Drive the outputs
     always @(posedge clk) begin
         road_valid <= align_valid[2];
-        road_data <= {group_road[59:0] | group_road[119:60] | group_road[179:120] | group_road[239:180],
-                      align_road[2]};
+        road_data <= {road_word, align_road[2]};
         road_end <= align_end[2];
         if (align_end[2])
             {road_event, road_bad, road_buffer, road_kept, road_overflow} <= align_summary[2];

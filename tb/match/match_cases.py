@@ -273,6 +273,8 @@ def planted_case(seed):
     busy_hits = [private_hits(1) for _ in range(4)]
     for number, hits in enumerate(busy_hits):
         plant(bank, index(10 + number, number, 0), [hits[l][0] for l in range(6)])
+    stale_hits = private_hits(1)
+    plant(bank, index(303, 5, 0), [stale_hits[l][0] for l in range(6)])
 
     case = Case(bank, rng)
     initial_bank = Bank(bank.words)
@@ -326,6 +328,13 @@ def planted_case(seed):
     bank.words[landed_index] = landed_word
     case.idle(50)
     period("write during and after reset", [ignored_hits[l] + landed_hits[l] for l in range(6)])
+
+    # hits, a one-cycle reset and a close in the first cycle after it, which finds no hits
+    case.idle(600)
+    case.hits(stale_hits)
+    case.reset(1)
+    case.close([[] for _ in range(6)], "close in the first cycle after reset")
+    case.idle(PERIOD)
 
     # closes too close together: held, dropped, then normal again
     case.idle(600)

@@ -44,6 +44,10 @@ Both time `tb/match/match_unit_ooc.v`, a top around the unit. Up to U6 that top 
 | U12 seed 2 | working tree | match_unit_ooc | 214.55 | 13,275 | 16,491 | 788 | 48 | pass |
 | U12 seed 3 | working tree | match_unit_ooc | 221.14 | 13,275 | 16,491 | 788 | 48 | pass |
 | U12 seed 4 | working tree | match_unit_ooc | 219.20 | 13,275 | 16,491 | 788 | 48 | pass |
+| U18 seed 1 | working tree | match_unit_ooc | 213.77 | 10,594 | 10,233 | 836 | 48 | pass |
+| U18 seed 2 | working tree | match_unit_ooc | 204.54 | 10,594 | 10,233 | 836 | 48 | pass |
+| U18 seed 3 | working tree | match_unit_ooc | 216.68 | 10,594 | 10,233 | 836 | 48 | pass |
+| U18 seed 4 | working tree | match_unit_ooc | 213.04 | 10,594 | 10,233 | 836 | 48 | pass |
 
 LUT4 is nextpnr's TRELLIS_COMB count, which includes the carry cells, and FF
 its TRELLIS_FF count. RAMW counts the write slices of the TRELLIS_DPR16X4, one
@@ -269,6 +273,160 @@ new layer FIFO. `make match-ooc` was seen to fail, with exit status 2, when
 one seed's result is the U7 figure of seed 4. The testbench's event queue
 bound now reads the thermometer code (`event_fill[3]`).
 
+## Flip-flops of the unit
+
+Every unit in place filled 65 % of the flip-flops and 71 % of the LUTs and
+did not finish routing (full run 5), and the match unit alone held 16,539
+flip-flops against 11,604 LUT4 equivalents (runs/resources.md). `make
+match-flops` synthesizes the unit alone with `synth_ecp5 -nowidelut` and
+`tb/match/flop_groups.py` sorts every TRELLIS_FF by the name of the register
+it belongs to. The script fails when a flip-flop drives no named net or falls
+in no group, and it was seen to fail on a netlist with one unknown register.
+
+| Group | U12 | U18 | Change |
+|---|---|---|---|
+| Hit bitmap, fill side | 1,776 | 324 | bitmap in LUT RAM |
+| Hit bitmap, snapshot side | 1,569 | 136 | bitmap in LUT RAM |
+| Broadcast command and load word | 108 | 204 | one 96-bit load word added |
+| Group broadcast stage | 428 | 428 | |
+| Engine load data copies | 1,536 | 0 | group register feeds the copies |
+| Engine load strobes and addresses | 160 | 160 | |
+| Bank write path | 1,385 | 353 | group register feeds the EBR |
+| Engine pattern word pipeline | 3,472 | 3,472 | |
+| Engine lookup stages | 1,920 | 1,920 | |
+| Fired vectors and counts | 123 | 123 | |
+| Engine readout latches | 1,920 | 1,920 | |
+| Road bus | 1,264 | 364 | group registers the engines' select |
+| Ranking and readout slots | 92 | 92 | |
+| Road pull and field alignment | 545 | 545 | |
+| Sequencer and event queue | 73 | 72 | |
+| Road outputs | 120 | 120 | |
+| Total | 16,491 | 10,233 | |
+
+The bitmap was two registers of 1,536 bits (fill and the snapshot ring) with
+a LUT in front of every bit, fed by 24 quarter copies of the input registers.
+It is now two LUT RAM banks of 16 × 16 bits per layer (48 TRELLIS_DPR16X4 in
+all). A hit reads its row, sets its bit and writes the row back in the same
+cycle. The banks swap at a close that takes the snapshot, and the load reads
+the snapshot bank at tap_index, whose row w is broadcast word w. Because a
+LUT RAM cannot be cleared in one cycle, each layer keeps 16 row flags for the
+fill bank and 16 for the snapshot in flip-flops, and a row without its flag
+reads as zero. The snapshot's flags turn with the tap, so the broadcast needs
+no multiplexer. This also removed about 3,000 LUT4, one per bitmap bit for
+the fill and one for the snapshot.
+
+Each engine registered the 96-bit load word, its 54-bit bank write data, the
+write address and the lane enables once more after the group's registers,
+and registered its 60-bit road word before the group merged four of them.
+The group's registers now drive the lookup copies, the EBR write port and
+the road merge directly. The unit holds the load word one more cycle (96
+flip-flops), so the copies are written in the same cycle as before, and adds
+one 60-bit stage after the merge, so `road_data` keeps its timing. A bank
+write now lands 3 cycles after the request instead of 4. The engines' write
+strobes and addresses stay per lane, because each drives 24 RAM write ports.
+
+The engine's word pipeline, lookup stages and readout latch stay. The latch
+must load at the slot's fourth cycle, with the match mask, and it must not
+change before the last pull of the previous slot, which already reads it
+with no cycle to spare. A latch loaded earlier from the EBR output would need
+two more hold cycles per slot. The lookup stages are the split that U6 made
+for timing, and the twelve lookup copies are the design.
+
+| Run | FF | LUT4 (synthesis) | DPR16X4 | LUT4 equivalent | TRELLIS_COMB | Fmax seeds 1 to 4 (MHz) |
+|---|---|---|---|---|---|---|
+| U12 | 16,491 | 8,432 | 788 | 11,656 | 13,275 | 219.01, 214.55, 221.14, 219.20 |
+| U18 | 10,233 | 5,461 | 836 | 8,877 | 10,594 | 213.77, 204.54, 216.68, 213.04 |
+
+The synthesis columns come from `make match-synth` and `make match-flops`
+(Yosys 0.69), TRELLIS_COMB and Fmax from `make -j4 match-ooc
+MATCH_BUILD=build/match-trim`, all on the working tree over 703a3a4.
+
+U13 to U17 missed 200 MHz, U13 to U16 on the bitmap's read-modify-write,
+which is the only new logic path:
+
+| Run | Change | Fmax seeds 1 to 4 (MHz) | Worst path |
+|---|---|---|---|
+| U13 | flags per bank, looked up with a 16:1 multiplexer | 174.34, 183.86, 184.77, 175.90 | flag lookup, mask and write data, 5 LUT levels |
+| U14 | row and bit registered one-hot, fill and snapshot flags | 189.11, 197.04, 192.23, 185.56 | flag lookup and write data, 4 LUT levels |
+| U15 | U14, flag lookup split in two kept halves | 206.19, 207.30, 202.02, 198.61 | flag lookup (seeds 2, 4), road merge (seeds 1, 3) |
+| U16 | U15, every lookup term and the engines' road select kept | 179.31, 195.54, 184.88, 195.62 | close to the snapshot swap (seed 1), flag lookup |
+| U17 | U16, lookup and merge as LUT4 cells, free flag per layer | 211.24, 205.63, 210.30, 197.43 | engine vote (seed 4) |
+
+In U14 and U15 abc built the last OR of the flag lookup once and shared it
+among the 32 write data bits, so the write data stayed four LUT levels deep
+however the lookup was split:
+
+```
+seed 4, U15
+clk-to-q  0.40  0.40 Source unit.layer[5].row_hit_TRELLIS_FF_Q_14.Q
+logic     0.18  1.42 Source unit.layer[5].old_low_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+logic     0.18  3.19 Source unit.layer[5].old_low_LUT4_Z.F
+logic     0.18  4.12 Source unit.layer[5].fill0.write_data_LUT4_Z_13.F
+setup     0.00  5.03 Source unit.layer[5].fill0.bits.0.3$DPRAM_COMB1.WD
+```
+
+Keep attributes did not stop it (U16), and the road merge across four
+engines came out of abc three LUT levels deep in U15:
+
+```
+seed 1, U15
+clk-to-q  0.40  0.40 Source unit.group[3].unit.group_pull_lanes_TRELLIS_FF_Q_3.Q
+routing   1.61  3.20 Net unit.group[3].unit.engine[3].unit.latch_mask_LUT4_B_Z[1] (64,53) -> (50,57)
+setup     0.00  4.85 Source unit.group[3].unit.road_TRELLIS_FF_Q_22.DI
+```
+
+U16 also showed the swap decision driving all six layers from one register:
+
+```
+seed 1, U16
+clk-to-q  0.40  0.40 Source unit.snapshot_free_TRELLIS_FF_Q.Q
+routing   2.29  4.41 Net unit.take (73,56) -> (96,32)
+setup     0.29  5.58 Source unit.layer[4].held_TRELLIS_FF_Q_13.LSR
+```
+
+U17 instantiates the flag lookup and the merge as LUT4 cells under
+`SYNTHESIS` (two levels for the lookup, one for the merge, with a behavioural
+equivalent for simulation) and gives each layer its own copy of the free
+flag, from which it decides the swap. Its bitmap paths took 4.76 to 4.86 ns,
+and seed 4 failed in an engine on the path that was already the worst in
+U11 and U12, where abc chained the 5-of-6 vote three levels deep after the
+match:
+
+```
+seed 4, U17
+clk-to-q  0.40  0.40 Source unit.group[1].unit.engine[1].unit.pair_TRELLIS_FF_Q_12.Q
+logic     0.18  1.83 Source unit.group[1].unit.engine[1].unit.match_LUT4_Z.F
+logic     0.18  4.95 Source unit.group[1].unit.engine[1].unit.fired_TRELLIS_FF_Q_DI_LUT4_Z.F
+setup     0.00  5.07 Source unit.group[1].unit.engine[1].unit.fired_TRELLIS_FF_Q.DI
+```
+
+U18 instantiates the vote as LUT4 cells too: one half all matching, or at
+least two of three, in the first level and the 5-of-6 decision in the second.
+It meets 200 MHz on all four seeds, with 204.54 MHz (2 % margin) on seed 2,
+against 214.55 MHz at worst for U12. Its worst paths are the bitmap write
+(seeds 1 and 3, 4.61 to 4.68 ns), the free flag copies (seed 2, 4.89 ns, 1.78
+ns in one net to the farthest layer) and a group's fired count (seed 4, 4.69
+ns, unchanged logic).
+
+## Tests of the trimmed unit
+
+`make match-test MATCH_BUILD=build/match-trim` passes on the U18 RTL: lint,
+the include check, the planted case (22 events, and the corrupted expected
+file is caught), the planted case on the synthesis branches (22 events) and
+16 events on the model's bank, with every event within 548 cycles (worst
+547). `make match-flops` passes, with 48 INITVAL blocks matching the bank.
+The planted case has one new scenario, hits followed by a one-cycle reset and
+a close in the first cycle after it, which must find no hits because the
+reset cleared the fill bank. The U12 RTL passes it too. The same planted
+stimulus was run on the U12 RTL and on U15 to U18, and each of its 22 events
+ended the same number of cycles after its close with both (U13 and U14 were
+compared the same way on the case without the new scenario). Only the
+`road_end` cycles and the road words were compared, not every port in every
+cycle. `make match-sim-cells` (new, part of `make match-test`) runs the
+planted case on the synthesis branches with Yosys' ECP5 LUT4 model, and it
+was seen to fail (18 passed, 4 failed) with the merge's INIT changed from
+FFE0 to FFA0.
+
 ## Not checked
 
 One full-size run of seed 1 (`make synth pnr SEED=1` on 239aad1 with U12 and
@@ -280,3 +438,10 @@ no hold times. The synthesized DP16KD port mapping (byte enables, address
 bits, output register) is checked only through its INITVAL contents, because
 the testbench simulates the behavioural model of `match_bank_ram.v`, and no
 gate-level simulation was run.
+
+The trimmed unit (U18) was not placed and routed in the whole design, so its
+effect on the full run's congestion and routing time is not known, and the
+out-of-context runs report no hold times. `make match-sim-cells` simulates
+the instantiated LUT4 cells in Yosys' model but the behavioural EBR in place
+of the DP16KD, and no simulation of the synthesized netlist was run. Each of
+U13 to U18 was placed and routed once on seeds 1 to 4.

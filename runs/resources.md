@@ -315,3 +315,29 @@ whole design was synthesized but not placed or routed after these changes, so
 the register file's timing is known out of context only. In the fallback image
 (OPERATIONAL 0) the counters are removed by synthesis as before, and the
 register file alone takes 289 LUT4 and 338 flip-flops against 270 and 335.
+
+## Match unit flip-flops
+
+The match unit was the one unit with far more flip-flops than LUTs, 16,539
+against 11,604 LUT4 equivalents in the table above. `make match-flops`
+synthesizes the unit alone and groups its flip-flops by register name, and
+runs/ooc-match.md ("Flip-flops of the unit") gives the groups, the changes and
+the timing. The hit bitmap and its snapshot moved from 3,072 flip-flops
+into 48 TRELLIS_DPR16X4 with 32 row flags per layer, and the engines no
+longer register the load word, the bank write or the road word again behind
+their group's registers. The engines' word pipeline, lookup stages and
+readout latches (7,312 flip-flops) stay.
+
+| Match unit | LUT4 | CCU2C | DPR16X4 | LUT4 equivalent | FF | EBR |
+|---|---|---|---|---|---|---|
+| Alone, before (U12) | 8,432 | 36 | 788 | 11,656 | 16,491 | 48 |
+| Alone, after (U18) | 5,461 | 36 | 836 | 8,877 | 10,233 | 48 |
+| In the whole design, before (19a7735) | 8,380 | 36 | 788 | 11,604 | 16,539 | 48 |
+| In the whole design, after | 5,480 | 36 | 836 | 8,896 | 10,281 | 48 |
+
+"Alone" is `make match-synth` and "in the whole design" is `make
+match-resources MATCH_RES=build/match-trim/res`, both on the working tree
+over 703a3a4 with the U18 unit. Other units changed in that tree at the same
+time, so only the match unit's row is compared here. The unit still has
+1,385 more flip-flops than LUT4 equivalents, against 4,935 before. The whole
+design was not placed or routed with it.
