@@ -39,19 +39,19 @@ synth-fallback: top-stubs
 
 # place, route and pack the fallback with the operational slot as its boot address
 pnr-fallback:
-	nextpnr-ecp5 $(TOP_DEVICE) --lpf $(TOP_LPF) --placer static --threads 1 --seed $(SEED) \
+	nextpnr-ecp5 $(TOP_DEVICE) --lpf $(TOP_LPF) --placer static --threads 1 --seed $(SEED) --pre-place flow/floorplan.py \
 	  --json $(FULL_BUILD)/fallback/l1tf.json --write $(FULL_BUILD)/fallback/routed.json \
 	  --textcfg $(FULL_BUILD)/fallback/l1tf.config --report $(FULL_BUILD)/fallback/report.json \
-	  --detailed-timing-report -l $(FULL_BUILD)/fallback/pnr.log > /dev/null 2>&1
+	  --detailed-timing-report -l $(FULL_BUILD)/fallback/pnr.log > $(FULL_BUILD)/fallback/nextpnr.out 2>&1
 	ecppack --compress --bootaddr 0x400000 $(FULL_BUILD)/fallback/l1tf.config $(FULL_BUILD)/fallback/fallback.bit
 
 # place and route one seed; timing failure fails the target but leaves the reports
 pnr:
 	@mkdir -p $(FULL_BUILD)/seed$(SEED)
-	nextpnr-ecp5 $(TOP_DEVICE) --lpf $(TOP_LPF) --placer static --threads 1 --seed $(SEED) \
+	nextpnr-ecp5 $(TOP_DEVICE) --lpf $(TOP_LPF) --placer static --threads 1 --seed $(SEED) --pre-place flow/floorplan.py \
 	  --json $(FULL_BUILD)/l1tf.json --write $(FULL_BUILD)/seed$(SEED)/routed.json \
 	  --textcfg $(FULL_BUILD)/seed$(SEED)/l1tf.config --report $(FULL_BUILD)/seed$(SEED)/report.json \
-	  --detailed-timing-report -l $(FULL_BUILD)/seed$(SEED)/pnr.log > /dev/null 2>&1
+	  --detailed-timing-report -l $(FULL_BUILD)/seed$(SEED)/pnr.log > $(FULL_BUILD)/seed$(SEED)/nextpnr.out 2>&1
 
 # full-size run from a clean tree: synthesis, four seeds, reports, picture, bitstream
 full:

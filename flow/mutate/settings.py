@@ -15,7 +15,7 @@ TOP = "l1tf_top"
 # The recorded runs name these options, so a change to them needs new runs and
 # an update here in the same commit. Paths and the seed are checked apart.
 PNR_OPTIONS = {"--85k": None, "--package": "CABGA381", "--speed": "8", "--lpf": LPF, "--placer": "static",
-               "--threads": "1", "--seed": "", "--json": "", "--write": "", "--textcfg": "", "--report": "",
+               "--threads": "1", "--seed": "", "--pre-place": "flow/floorplan.py", "--json": "", "--write": "", "--textcfg": "", "--report": "",
                "--detailed-timing-report": None, "-l": ""}
 PACK_OPTIONS = {"--85k": None, "--package": "CABGA381", "--speed": "8", "--lpf": LPF, "--pack-only": None,
                 "--json": "", "-l": ""}
