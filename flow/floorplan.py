@@ -28,8 +28,10 @@ for name, x0, y0, x1, y1, types, prefix in regions:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 counts = {region[0]: 0 for region in regions}
+datapath = False
 for cell_name, cell in ctx.cells:
     full_name = design_name(cell_name, cell)
+    datapath = datapath or full_name.startswith("datapath.")
     for name, x0, y0, x1, y1, types, prefix in regions:
         if (types is None or cell.type in types) and full_name.startswith(prefix):
             ctx.constrainCellToRegion(cell_name, name)
@@ -37,7 +39,6 @@ for cell_name, cell in ctx.cells:
             break
 
 # The fallback image has no datapath, so its regions stay empty.
-datapath = any(cell_name.startswith("datapath.") for cell_name, cell in ctx.cells)
 for name, count in counts.items():
     print(f"floorplan: region {name}, {count} cells")
     if count == 0 and datapath:

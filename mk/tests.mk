@@ -170,3 +170,9 @@ test: tests-top-dead-lane
 .PHONY: tests-top-link-faults
 tests-top-link-faults:
 	PLANTED_OUT=$(TESTS_BUILD)/top/planted bash tb/top/link_planted.sh
+
+# floorplan script on a small design: a table that binds, then one with a stale region that must fail
+.PHONY: tests-floorplan
+tests-floorplan:
+	bash tb/top/floorplan_test.sh $(TESTS_BUILD)/floorplan
+test: tests-floorplan
