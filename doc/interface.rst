@@ -77,6 +77,7 @@ clock, one whole access at a time through the arbiter ``arbiter``.
 Signal            Dir     Width  Meaning
 ================  ======  =====  ==================================================
 bus_valid         in      1      an access is requested
+bus_master        in      1      master of the access, 0 host port, 1 table loader
 bus_write         in      1      write when high, read when low
 bus_address       in      24     byte address, bits 1:0 zero
 bus_write_data    in      32     write data
@@ -102,14 +103,15 @@ Status  Meaning
 ======  ==========================================================================
 
 The arbiter passes one whole access at a time from the host port or the table
-loader to the register file. When both wait, they take turns, and the host
-port goes first after a host-domain reset. A waiting master sees nothing of
-the other master's access, and its own access is neither refused nor timed
-out while it waits. The arbiter has no timeout of its own. It adds a cycle
-before and after every access and leaves bus_valid low for two cycles between
-two accesses. The bound of 128 host cycles counts from the cycle in which the
-register file takes the access, so a host access that meets a loader access
-ends within 2 × 128 + 4 host cycles (2.08 µs) of its request.
+loader to the register file and names its master on bus_master. When both
+wait, they take turns, and the host port goes first after a host-domain reset.
+A waiting master sees nothing of the other master's access, and its own access
+is neither refused nor timed out while it waits. The arbiter has no timeout of
+its own. It adds a cycle before and after every access and leaves bus_valid
+low for two cycles between two accesses. The bound of 128 host cycles counts
+from the cycle in which the register file takes the access, so a host access
+that meets a loader access ends within 2 × 128 + 4 host cycles (2.08 µs) of
+its request.
 
 Register map
 ------------
@@ -206,13 +208,15 @@ as whatever the SDRAM holds. SPY_SKIPPED counts up to 0xFFFFFFFF and stays
 there. SPY_HELD, SPY_OLDEST and SPY_SKIPPED go back to 0 when the sdram domain
 is reset, because that reset releases every record.
 
-SPY_CONTROL and SPY_SELECT are kept on the host clock and answer at once. Every
-other spy access crosses to the sdram domain and ends with status 1 while
-that domain is in reset. A window read also ends with status 1 while the
-controller initializes the SDRAM, which takes 200 µs after configuration and
-about 1 µs after a later reset. A spy access that gets no answer from the
-sdram domain within 100 host cycles ends with status 2, and the next ones end
-with status 1 until both halves of the crossing have restarted.
+SPY_CONTROL and SPY_SELECT are kept on the host clock and answer at once.
+SPY_CONTROL takes its reset value at configuration only, and a host-domain
+reset keeps it, so capture goes on as before. Every other spy access crosses
+to the sdram domain and ends with status 1 while that domain is in reset. A
+window read also ends with status 1 while the controller initializes the
+SDRAM, which takes 200 µs after configuration and about 1 µs after a later
+reset. A spy access that gets no answer from the sdram domain within 100 host
+cycles ends with status 2, and the next ones end with status 1 until both
+halves of the crossing have restarted.
 
 Flash and boot
 ~~~~~~~~~~~~~~
@@ -381,7 +385,8 @@ resource.
    * - Register access during a reset of its unit
      - A bank or constant window write during a core reset, and a spy access other than
        SPY_CONTROL and SPY_SELECT during an sdram reset, end with status 1 and never
-       execute later.
+       execute later. SPY_CONTROL written during a core reset ends with status 0, and the
+       capture rule starts with the new value when the reset ends.
    * - Configuration write while its unit is in reset
      - LATENCY, CHI2_CUT_6, CHI2_CUT_5, DUP_SHARE and SKEW_WINDOW are held on the host
        clock, so the write ends with status 0 and reads back at once. The core or link
@@ -390,8 +395,10 @@ resource.
      - Status 0. The counters keep their counts. A link domain in reset adds nothing to
        its counters, while the frame counters go on during a core reset, RESET_FRAMES
        among them. LANE_ALIGNED and LANE_TAPS show the lanes of a link domain in reset as
-       not aligned once its clock has run in the reset. While its clock is stopped (no
-       reference) they keep their last values.
+       not aligned once its clock has run in the reset. While its clock is stopped
+       (reference absent or its PLL unlocked), LANE_ALIGNED, LANE_TAPS and STATUS bit 0
+       keep the values they had when the clock stopped, and so does status[1]. Read STATUS
+       bits 1 to 3 to tell whether these values are current.
    * - CONTROL written while the domain it acts on is in reset
      - CORE_RESET or LINK_RESET during their own reset restarts the 16 host cycles.
        RUN_START or REPHASE during a link_right reset ends with status 0 but is lost when
@@ -407,10 +414,10 @@ resource.
      - The host access waits for the end of the loader's access and then runs as usual
        (Register bus). Each master gets only its own status and read data.
    * - Bank pattern written by the host while a table load runs
-     - The low half of a pattern waits in one register that both masters share until
-       its high half is written. A low half written by the other master in between
-       replaces it, so the pattern is written with the other master's low half. Write
-       the bank windows only while FLASH_STATUS bits 0 and 4 are clear.
+     - The low half of a pattern waits until its high half is written, in a register of
+       its own for each master, so a low half written by the other master in between
+       does not change it. A pattern written by both ends with the two halves of one of
+       them.
    * - Flash command during a spy readout
      - The two use different resources and proceed independently, so the order is free.
    * - Flash command while the flash is busy
@@ -448,10 +455,10 @@ resource.
      - The release frees only records held before that cycle. The completed record
        stays held.
    * - SPY_CONTROL write while events are captured
-     - With bit 0 still set, the event already selected is captured and the new N sets
-       the distance to the next one. Clearing bit 0 stops at once, and layers that have
-       not reached the selected event write nothing for it, so its record has those
-       layers missing (word 1 bit 24).
+     - A write with bit 0 set restarts the capture rule at the next end word with the N
+       written, even when N is unchanged. A write with bit 0 clear stops at once. Either
+       way, the layers that have not yet reached the event selected before the write
+       leave it out, so its record has those layers missing (word 1 bit 24).
    * - Two requests with one sequence number
      - The first executes, the repeat gets the stored answer, and nothing runs twice.
    * - Open while a session is open

@@ -516,7 +516,12 @@ together, and it takes no further access until it has seen the unit half in
 reset and then ready. A late acknowledge is dropped, and a timed-out access
 never executes later or swallows the next one. While the unit half cannot
 become ready, because its clock is stopped or its domain is in reset, every
-access to that unit ends at once with status 1.
+access to that unit ends at once with status 1. A window write waits at most
+24 host cycles for the crossing to finish the write before it, and ends with
+status 2 without executing when the crossing is still busy then. Otherwise the
+crossing gives the core 100 host cycles to take the word. With the cycles of
+the hand-over, the write ends at the latest 126 host cycles after the register
+file took it, inside the 128 of every access.
 
 Resets
 ~~~~~~
@@ -549,11 +554,12 @@ link_right     Lanes 6 to 11 and the sync lane retrain, and the counter loses it
                boundary. The events of those periods are lost.
 host           The session is closed and a new session identifier is issued, the pending
                register access is cancelled and both halves of the register write crossing
-               restart. The configuration registers keep their values, so the datapath
-               keeps its settings. The counters are cleared. A flash write in progress ends
-               as it would at a power loss. The lock monitors, the reference detector and
-               the edge-clock start have their own reset, so the core, link and sdram
-               domains keep running and every frame keeps its slot and contents.
+               restart. The configuration registers and SPY_CONTROL keep their values, so
+               the datapath and the spy keep their settings. The counters are cleared. A
+               flash write in progress ends as it would at a power loss. The lock monitors,
+               the reference detector and the edge-clock start have their own reset, so the
+               core, link and sdram domains keep running and every frame keeps its slot and
+               contents.
 eth_rx         The frame being received is dropped.
 sdram          The spy capture in progress is dropped and the held records are released.
 =============  ===========================================================================
@@ -1127,10 +1133,12 @@ first end word that any layer delivers after the write. It captures event
 E + 2 and then every event whose number is N higher than the last, modulo
 65,536. The first capture skips one event because a layer can be one end
 word ahead of the others. The selected number moves on only when all six
-layers have passed it. Clearing bit 0, a core reset or an end word more than
-256 events before the selected number (the event numbers were moved back by
-a REPHASE) restarts the rule at the next end word. A new N takes effect in
-the same way when it is written with bit 0 set.
+layers have passed it. Every write of SPY_CONTROL with bit 0 set, a core reset
+and an end word more than 256 events before the selected number (the event
+numbers were moved back by a REPHASE) restart the rule at the next end word,
+with the N last written. A write during a core reset takes effect when the
+reset ends. Clearing bit 0 stops capture, and a host-domain reset keeps
+SPY_CONTROL and leaves the rule running.
 
 Capture path
 ~~~~~~~~~~~~

@@ -9,7 +9,7 @@ SPY_TB     := tb/spy/spy_tb.v tb/spy/sdram_model.v rtl/top/sim/ODDRX1F.v
 .PHONY: spy-test spy-lint spy-run spy-bench spy-faults spy-bench-full spy-ooc spy-io spy-io-fault
 test: spy-test
 
-# the clean run and the planted faults side by side, about 80 s, then the pin flops
+# the clean run and the planted faults side by side, about three minutes, then the pin flops
 spy-test: spy-lint spy-run spy-io spy-io-fault
 
 spy-run: $(SPY_BUILD)/spy_tb.vvp $(SPY_BUILD)/cases/records.hex

@@ -28,11 +28,19 @@ module spy_core (
     integer m;
     integer i;
 
-    // Take the configuration three cycles after its toggle
+    // Configuration from the host side
     wire       toggle_sync;
     reg  [2:0] toggle_seen;
+    reg        loaded;
+    reg        reload;
     reg        enable;
     reg  [7:0] every;
+
+    initial begin
+        loaded = 1'b0;
+        enable = 1'b0;
+        every  = 8'd8;
+    end
 
     sync_bit config_crossing (
         .clk (clk),
@@ -40,12 +48,14 @@ module spy_core (
         .out (toggle_sync)
     );
 
+    // Reload the settings during a reset and in the cycle after it as well, so that a write
+    // during the reset is not lost. A load that meets a value in flight is repeated when that
+    // value's toggle arrives. Every load restarts the capture rule.
     always @(posedge clk) begin
         toggle_seen <= {toggle_seen[1:0], toggle_sync};
-        if (rst) begin
-            enable <= 1'b0;
-            every  <= 8'd8;
-        end else if (toggle_seen[2] != toggle_seen[1]) begin
+        loaded      <= !rst;
+        reload      <= rst || !loaded || toggle_seen[2] != toggle_seen[1];
+        if (reload) begin
             enable <= config_value[0];
             every  <= config_value[8:1] < 8'd8 ? 8'd8 : config_value[8:1];
         end
@@ -203,12 +213,12 @@ module spy_core (
     // in between are ignored. The selected event moves a cycle after the last layer has
     // passed it, and no layer commits in that cycle because all have passed.
     always @(posedge clk)
-        capturing <= selecting && armed && !rst && enable;
+        capturing <= selecting && armed && !rst && enable && !reload;
 
     always @(posedge clk) begin
         changed        <= 1'b0;
         offset_pending <= 1'b0;
-        if (rst || !enable) begin
+        if (rst || !enable || reload) begin
             selecting  <= 1'b0;
             armed      <= 1'b0;
             passed     <= 6'd0;
@@ -242,7 +252,7 @@ module spy_core (
 
     // Count a capture dropped for want of buffer room when its event has passed every layer
     always @(posedge clk) begin
-        if (!rst && enable && !offset_pending && selecting && !is_far && all_passed && !armed) begin
+        if (!rst && enable && !reload && !offset_pending && selecting && !is_far && all_passed && !armed) begin
             drops      <= drops + 8'd1;
             drops_gray <= (drops + 8'd1) ^ ((drops + 8'd1) >> 1);
         end

@@ -74,7 +74,14 @@ module spy_host #(
     wire [1:0]  register_code = is_held ? 2'd0 : is_oldest ? 2'd1 : 2'd2;
     wire [7:0]  control_every = spy_write_data[15:8] < 8'd8 ? 8'd8 : spy_write_data[15:8];
 
-    initial config_toggle = 1'b0;
+    // Set SPY_CONTROL at configuration only. A host reset keeps it, because the core side goes
+    // on capturing with the settings it holds.
+    initial begin
+        config_toggle = 1'b0;
+        config_value  = {8'd8, 1'b0};
+        enable        = 1'b0;
+        every         = 8'd8;
+    end
 
     always @(posedge clk) begin
         spy_ready <= 1'b0;
@@ -85,10 +92,7 @@ module spy_host #(
             request      <= 1'b0;
             clear        <= 1'b1;
             taken        <= 1'b0;
-            enable       <= 1'b0;
-            every        <= 8'd8;
             select       <= 12'd0;
-            config_value <= {8'd8, 1'b0};
             spy_status   <= STATUS_OK;
         end else begin
             if (!spy_valid)

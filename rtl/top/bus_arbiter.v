@@ -25,6 +25,7 @@ module bus_arbiter (
 
     // register file
     output reg         bus_valid,
+    output wire        bus_master,
     output reg         bus_write,
     output reg  [23:0] bus_address,
     output reg  [31:0] bus_write_data,
@@ -36,6 +37,9 @@ module bus_arbiter (
     reg granted;
     reg owner;
     reg last_owner;
+
+    // master of the access, 1 for the loader
+    assign bus_master = owner;
 
     // The register file takes an access one cycle after bus_ready at the earliest, so the
     // registered valid drops in time and no access is taken twice.

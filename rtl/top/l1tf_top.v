@@ -84,7 +84,7 @@ module l1tf_top #(
     );
 
     // register bus: host port and flash loader through the arbiter
-    wire        bus_valid, bus_write, bus_ready;
+    wire        bus_valid, bus_master, bus_write, bus_ready;
     wire [23:0] bus_address;
     wire [31:0] bus_write_data, bus_read_data;
     wire [1:0]  bus_status;
@@ -117,6 +117,7 @@ module l1tf_top #(
         .loader_bus_read_data  (loader_bus_read_data),
         .loader_bus_status     (loader_bus_status),
         .bus_valid             (bus_valid),
+        .bus_master            (bus_master),
         .bus_write             (bus_write),
         .bus_address           (bus_address),
         .bus_write_data        (bus_write_data),
@@ -170,6 +171,7 @@ module l1tf_top #(
         .clk_host              (clk_host),
         .rst_host              (rst_host),
         .bus_valid             (bus_valid),
+        .bus_master            (bus_master),
         .bus_write             (bus_write),
         .bus_address           (bus_address),
         .bus_write_data        (bus_write_data),

@@ -11,6 +11,7 @@ module register_file #(
 
     // host bus
     input  wire        bus_valid,
+    input  wire        bus_master,
     input  wire        bus_write,
     input  wire [23:0] bus_address,
     input  wire [31:0] bus_write_data,
@@ -97,6 +98,11 @@ module register_file #(
 
     localparam RESET_PULSE = 16;
 
+    // A window write waits this long for the crossing to finish the previous write, and the
+    // crossing's own timeout is what is left of ACCESS_TIMEOUT, so no access takes longer.
+    localparam       CROSSING_WAIT    = 24;
+    localparam [7:0] CROSSING_TIMEOUT = ACCESS_TIMEOUT - CROSSING_WAIT - 4;
+
     // configuration registers
     reg [11:0] latency;
     reg [19:0] chi2_cut_6;
@@ -105,7 +111,8 @@ module register_file #(
     reg [5:0]  skew_window;
     reg [31:0] scratch;
     reg        config_toggle;
-    reg [31:0] bank_low;
+    reg [31:0] bank_low_host;
+    reg [31:0] bank_low_loader;
 
     // Set the configuration at configuration time only, so a host reset keeps it.
     initial begin
@@ -247,7 +254,8 @@ module register_file #(
             busy               <= 1'b0;
             waiting            <= 1'b0;
             access_timer       <= 8'd0;
-            bank_low           <= 32'd0;
+            bank_low_host      <= 32'd0;
+            bank_low_loader    <= 32'd0;
             core_reset_count   <= 5'd0;
             link_reset_count   <= 5'd0;
             core_reset_request <= 1'b0;
@@ -284,7 +292,7 @@ module register_file #(
             end else if (crossing_idle) begin
                 crossing_start <= 1'b1;
                 waiting        <= 1'b1;
-            end else if (access_timer == ACCESS_TIMEOUT - 1) begin
+            end else if (access_timer == CROSSING_WAIT - 1) begin
                 busy       <= 1'b0;
                 bus_ready  <= 1'b1;
                 bus_status <= STATUS_TIMEOUT;
@@ -349,15 +357,20 @@ module register_file #(
                     24'h000020: begin skew_window <= bus_write_data[5:0];  config_toggle <= !config_toggle; end
                     24'h000024: scratch <= bus_write_data;
                     default: begin
+                        // hold the low half per master
                         if (in_bank && !address[2] && address[1:0] == 2'b00) begin
-                            bank_low <= bus_write_data;
+                            if (bus_master)
+                                bank_low_loader <= bus_write_data;
+                            else
+                                bank_low_host <= bus_write_data;
                         end else if ((in_bank && address[2] && address[1:0] == 2'b00)
                                      || (in_const && address[1:0] == 2'b00)) begin
                             // memory write: hand the word to the crossing
                             bus_ready     <= 1'b0;
                             busy          <= 1'b1;
                             access_timer  <= 8'd0;
-                            crossing_data <= in_bank ? {1'b0, address[16:3], bus_write_data[21:0], bank_low}
+                            crossing_data <= in_bank ? {1'b0, address[16:3], bus_write_data[21:0],
+                                                        bus_master ? bank_low_loader : bank_low_host}
                                                      : {1'b1, address[15:2], 36'd0, bus_write_data[17:0]};
                         end else begin
                             bus_status <= STATUS_BAD_ADDRESS;
@@ -368,7 +381,7 @@ module register_file #(
         end
     end
 
-    write_crossing #(.WIDTH(69)) memory_crossing (
+    write_crossing #(.WIDTH(69), .TIMEOUT(CROSSING_TIMEOUT)) memory_crossing (
         .clk_host    (clk_host),
         .rst_host    (rst_host),
         .start       (crossing_start),

@@ -22,6 +22,10 @@ FAULTS = [
      "parameter READ_LATENCY     = 8", "parameter READ_LATENCY     = 9"),
     ("read data taken a cycle early", "sdram_controller.v",
      "parameter READ_LATENCY     = 8", "parameter READ_LATENCY     = 7"),
+    ("host reset clears SPY_CONTROL on the host side only", "spy_host.v",
+     "            select       <= 12'd0;", "            select       <= 12'd0;\n            enable       <= 1'b0;"),
+    ("new N keeps the selected event", "spy_core.v",
+     "        if (rst || !enable || reload) begin", "        if (rst || !enable) begin"),
 ]
 
 SOURCES = ["tb/spy/spy_tb.v", "tb/spy/sdram_model.v", "rtl/top/sync_bit.v", "rtl/top/reset_sync.v",

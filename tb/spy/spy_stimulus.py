@@ -11,6 +11,11 @@ from l1tf import formats, spy  # noqa: E402
 CASES = ("nominal", "busy", "ci_short", "lane_down", "caps")
 END_MARK = 0xFFFFFFFF
 
+# Segments of the control run: N, and whether the rule restarts at the segment's first event.
+# The testbench resets the core before the first, writes N = 12 during a core reset before the
+# second, resets the host side before the third and writes N = 16 before the fourth.
+CONTROL_SEGMENTS = ((8, True), (12, True), (12, False), (16, True))
+
 
 def source_events(case_root):
     events = []
@@ -29,6 +34,19 @@ def event_words(event, layers, frame):
     return words
 
 
+def control_captures(first_number, count):
+    length = count // len(CONTROL_SEGMENTS)
+    captured, next_event = [], None
+    for segment, (every, restart) in enumerate(CONTROL_SEGMENTS):
+        start = first_number + segment * length
+        if restart:
+            next_event = spy.captured_events(start, every, 1)[0]
+        while next_event < start + length:
+            captured.append(next_event % spy.EVENT_MODULUS)
+            next_event += every
+    return captured
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", default="tests/cases")
@@ -40,6 +58,7 @@ def main():
     parser.add_argument("--reset-run", type=int, default=48, help="events around the sdram reset")
     parser.add_argument("--after", type=int, default=24, help="events of the run after the reset")
     parser.add_argument("--every", type=int, default=8)
+    parser.add_argument("--control", type=int, default=80, help="events of the control run, four segments")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
@@ -47,7 +66,8 @@ def main():
     ring = 1 << arguments.ring_bits
     fill = arguments.every * (ring - arguments.held + arguments.extra)
     runs = [("capture", arguments.capture, True), ("fill", fill, False),
-            ("reset", arguments.reset_run, True), ("after", arguments.after, True)]
+            ("reset", arguments.reset_run, True), ("after", arguments.after, True),
+            ("control", arguments.control, True)]
     print(f"spy_stimulus: {len(pool)} model events, runs "
           + ", ".join(f"{name} {count}" for name, count, _ in runs))
 
@@ -69,15 +89,21 @@ def main():
             run.append((number, layers, frame))
             stream += event_words(number, layers, frame)
             number = (number + 1) % spy.EVENT_MODULUS
-        # the capture and the run after the reset start at ring index 0 after a quiet enable
+        # the capture and the run after the reset start at ring index 0 after a quiet enable,
+        # and the control run goes on in the ring after the run after the reset
         if name in ("capture", "after"):
             captured = set(spy.captured_events(first_number, arguments.every, count))
             index = 0
-            for event, layers, frame in run:
-                if event in captured:
-                    words = spy.record_words(event, index, layers, spy.bad_lanes_of(frame), frame)
-                    expected += [0 if name == "capture" else 1, index, len(words)] + words
-                    index += 1
+        elif name == "control":
+            captured = set(control_captures(first_number, count))
+        else:
+            continue
+        run_number = {"capture": 0, "after": 1, "control": 2}[name]
+        for event, layers, frame in run:
+            if event in captured:
+                words = spy.record_words(event, index, layers, spy.bad_lanes_of(frame), frame)
+                expected += [run_number, index, len(words)] + words
+                index += 1
     expected.append(END_MARK)
 
     for file_name, words in (("events.hex", stream), ("plan.hex", plan), ("records.hex", expected)):

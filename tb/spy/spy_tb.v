@@ -11,7 +11,7 @@ module spy_tb;
     localparam RING = 1 << RING_BITS;
     localparam STREAM_WORDS = 600000;
     localparam MAX_EVENTS = 40000;
-    localparam RECORD_WORDS = 4000;
+    localparam RECORD_WORDS = 8000;
 
     // Clocks, all asynchronous to each other
     reg clk_host = 1'b0, clk_core = 1'b0, clk_link = 1'b0, clk_sdram = 1'b0, clk_sdram_pin = 1'b0;
@@ -83,7 +83,7 @@ module spy_tb;
 
     // Inputs and expected records from the model
     reg [31:0] stream [0:STREAM_WORDS-1];
-    reg [31:0] plan [0:7];
+    reg [31:0] plan [0:9];
     reg [31:0] records [0:RECORD_WORDS-1];
     integer    event_start [0:MAX_EVENTS];
     integer    event_count;
@@ -111,7 +111,7 @@ module spy_tb;
         $readmemh({cases, "/plan.hex"}, plan);
         $readmemh({cases, "/records.hex"}, records);
         position = 0;
-        event_count = plan[0] + plan[2] + plan[4] + plan[6];
+        event_count = plan[0] + plan[2] + plan[4] + plan[6] + plan[8];
         for (k = 0; k < event_count; k = k + 1) begin
             event_start[k] = position;
             position = position + 8 + stream[position + 2] + stream[position + 3] + stream[position + 4]
@@ -285,6 +285,20 @@ module spy_tb;
         end
     endfunction
 
+    function integer record_count;
+        input integer run;
+        integer p;
+        begin
+            p = 0;
+            record_count = 0;
+            while (records[p] !== 32'hFFFFFFFF) begin
+                if (records[p] == run)
+                    record_count = record_count + 1;
+                p = p + 3 + records[p + 2];
+            end
+        end
+    endfunction
+
     task check_records;
         input integer run;
         input integer first;
@@ -347,6 +361,33 @@ module spy_tb;
     endfunction
 
     integer run_start, captures, reads_during, expected_held, expected_skipped, wait_count;
+    integer segment, control_captures;
+
+    // Wait until every layer has taken the end word of every released event
+    task wait_layers;
+        begin
+            while (taken_end[0] < release_limit || taken_end[1] < release_limit || taken_end[2] < release_limit
+                   || taken_end[3] < release_limit || taken_end[4] < release_limit || taken_end[5] < release_limit)
+                #(100 * 1000);
+        end
+    endtask
+
+    task core_reset;
+        begin
+            @(posedge clk_core);
+            rst_core <= 1'b1;
+            repeat (20) @(posedge clk_core);
+            rst_core <= 1'b0;
+        end
+    endtask
+
+    task release_segment;
+        begin
+            release_limit = release_limit + segment;
+            wait_layers;
+            wait_idle;
+        end
+    endtask
 
     initial begin
         #(100 * 1000);
@@ -463,13 +504,52 @@ module spy_tb;
         end
         expect_access(1'b1, 24'h000200, 32'h00000801, 2'd0, 32'd0, 1'b0);
         #(2000 * 1000);
-        release_limit = event_count;
+        release_limit = plan[0] + plan[2] + plan[4] + plan[6];
         wait_idle;
         captures = captures_of(plan[7], plan[7] + 2, plan[6]);
         check_records(1, 0, captures);
         expect_access(1'b0, 24'h000204, 0, 2'd0, captures, 1'b1);
         expect_access(1'b0, 24'h000210, 0, 2'd0, 32'd0, 1'b1);
         window_check(1, 1, 0, 64);
+
+        // Run 5: the capture rule over a core reset, a write during a core reset, a host reset
+        // and a new N, each made while the layers are idle, so that the next end word is known
+        $display("spy_tb: capture rule across resets and a new N, %0d events from event %0d", plan[8], plan[9]);
+        segment = plan[8] / 4;
+        wait_layers;
+        $display("spy_tb: core reset, capture goes on with N = 8");
+        core_reset;
+        #(2000 * 1000);
+        release_segment;
+        $display("spy_tb: SPY_CONTROL N = 12 written during a core reset");
+        @(posedge clk_core);
+        rst_core <= 1'b1;
+        expect_access(1'b1, 24'h000200, 32'h00000C01, 2'd0, 32'd0, 1'b0);
+        expect_access(1'b0, 24'h000200, 0, 2'd0, 32'h00000C01, 1'b1);
+        repeat (20) @(posedge clk_core);
+        rst_core <= 1'b0;
+        #(2000 * 1000);
+        release_segment;
+        $display("spy_tb: host reset, SPY_CONTROL and the rule are kept");
+        @(posedge clk_host);
+        rst_host <= 1'b1;
+        repeat (20) @(posedge clk_host);
+        rst_host <= 1'b0;
+        expect_access(1'b0, 24'h000200, 0, 2'd0, 32'h00000C01, 1'b1);
+        #(2000 * 1000);
+        release_segment;
+        $display("spy_tb: SPY_CONTROL N = 16 written while capturing");
+        expect_access(1'b1, 24'h000200, 32'h00001001, 2'd0, 32'd0, 1'b0);
+        #(2000 * 1000);
+        release_segment;
+        control_captures = record_count(2);
+        $display("spy_tb: %0d captures, comparing them with the model", control_captures);
+        check_records(2, 0, control_captures);
+        status = 2'd1;
+        while (status == 2'd1)
+            access(1'b0, 24'h000204, 0);
+        checks = checks + 1;
+        if (status != 2'd0 || value != captures + control_captures) fail("SPY_HELD after the control run");
 
         // SDRAM stand-in and refresh
         checks = checks + 1;

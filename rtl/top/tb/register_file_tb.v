@@ -30,6 +30,7 @@ module register_file_tb;
 
     // bus
     reg         bus_valid = 1'b0;
+    reg         bus_master = 1'b0;
     reg         bus_write = 1'b0;
     reg  [23:0] bus_address = 24'd0;
     reg  [31:0] bus_write_data = 32'd0;
@@ -99,7 +100,7 @@ module register_file_tb;
         .OPERATIONAL (1)
     ) dut (
         .clk_host (clk_host), .rst_host (rst_host),
-        .bus_valid (bus_valid), .bus_write (bus_write), .bus_address (bus_address),
+        .bus_valid (bus_valid), .bus_master (bus_master), .bus_write (bus_write), .bus_address (bus_address),
         .bus_write_data (bus_write_data), .bus_ready (bus_ready), .bus_read_data (bus_read_data),
         .bus_status (bus_status),
         .core_locked (core_locked), .link_locked (link_locked), .reference_present (reference_present),
@@ -257,6 +258,9 @@ module register_file_tb;
 
     integer before;
     integer sent;
+    integer longest, started_timeouts;
+    reg [1:0] first_status;
+    reg       request_seen;
 
     initial begin
         $display("register_file_tb: start");
@@ -325,6 +329,24 @@ module register_file_tb;
         check(status == 0 && const_writes == before + 1 && last_const_address == 391 && last_const_data == 18'h2ABCD,
               "constant 7 of set 3");
 
+        $display("bank writes of both masters interleaved");
+        bus_master = 1'b0; access(1, 24'h100000 + 8 * 20, 32'h11111111);
+        bus_master = 1'b1; access(1, 24'h100000 + 8 * 21, 32'h22222222);
+        bus_master = 1'b0; access(1, 24'h100000 + 8 * 20 + 4, 32'h000AAAAA); repeat (4) @(posedge clk_core);
+        check(status == 0 && last_bank_address == 20 && last_bank_data == {22'h0AAAAA, 32'h11111111},
+              "host pattern keeps its low half over a loader low half");
+        bus_master = 1'b1; access(1, 24'h100000 + 8 * 21 + 4, 32'h000BBBBB); repeat (4) @(posedge clk_core);
+        check(status == 0 && last_bank_address == 21 && last_bank_data == {22'h0BBBBB, 32'h22222222},
+              "loader pattern keeps its low half over a host low half");
+        bus_master = 1'b1; access(1, 24'h100000 + 8 * 22, 32'h33333333);
+        bus_master = 1'b0; access(1, 24'h100000 + 8 * 23, 32'h44444444);
+        bus_master = 1'b1; access(1, 24'h100000 + 8 * 22 + 4, 32'h000CCCCC); repeat (4) @(posedge clk_core);
+        check(status == 0 && last_bank_address == 22 && last_bank_data == {22'h0CCCCC, 32'h33333333},
+              "loader pattern first, host low half in between");
+        bus_master = 1'b0; access(1, 24'h100000 + 8 * 23 + 4, 32'h000DDDDD); repeat (4) @(posedge clk_core);
+        check(status == 0 && last_bank_address == 23 && last_bank_data == {22'h0DDDDD, 32'h44444444},
+              "host pattern second, loader low half in between");
+
         $display("core domain in reset");
         rst_core = 1'b1; repeat (4) @(posedge clk_host);
         before = bank_writes;
@@ -352,6 +374,45 @@ module register_file_tb;
         check(bank_writes == before, "the timed-out write never lands late");
         access(1, 24'h100004, 32'h6); repeat (4) @(posedge clk_core);
         check(status == 0 && bank_writes == before + 1 && last_bank_data[53:32] == 6, "write after the clock returns");
+
+        $display("window write bound");
+        // Stop the core clock as soon as the crossing has released the previous write, so that
+        // the next write waits for it and then times out. Slower clocks make the wait longer.
+        longest = 0;
+        started_timeouts = 0;
+        for (n = 0; n < 16; n = n + 1) begin
+            core_half_period = 2.0 + 3.0 * n;
+            access(1, 24'h100004, 32'h20 + n);
+            first_status = status;
+            request_seen = 1'b0;
+            fork
+                access(1, 24'h100004, 32'h40 + n);
+                begin
+                    wait (bus_valid);
+                    while (dut.memory_crossing.state != 3'd0 && bus_valid) @(posedge clk_host);
+                    core_running = 1'b0;
+                end
+                begin
+                    wait (bus_valid);
+                    while (bus_valid) begin
+                        @(posedge clk_host);
+                        if (dut.memory_crossing.state == 3'd1) request_seen = 1'b1;
+                    end
+                end
+            join
+            $display("        core half period %0.2f ns: %0d host cycles, status %0d, %0s",
+                     core_half_period, cycles, status, request_seen ? "crossing started" : "crossing busy");
+            if (first_status != 0) $display("        the first write ended with status %0d", first_status);
+            if (cycles > longest) longest = cycles;
+            if (request_seen && status == 2) started_timeouts = started_timeouts + 1;
+            core_half_period = 3.333;
+            core_running = 1'b1;
+            repeat (60) @(posedge clk_host);
+        end
+        check(longest <= 128, "every window write ends within 128 host cycles of its take");
+        check(started_timeouts > 0, "a write that waited and then timed out was among them");
+        access(1, 24'h100004, 32'h60); repeat (4) @(posedge clk_core);
+        check(status == 0 && last_bank_data[53:32] == 32'h60, "write after the bound test");
 
         $display("late acknowledge");
         core_half_period = 400.0;

@@ -133,3 +133,100 @@ The room check of each layer buffer was rewritten to compare the words in use wi
 The core side was slower on three of four seeds, although the changed logic is not on its worst path (seed 1 ends in the commit of a layer header, from `word_pass` through the capture flag to the reset of the buffer's write data, 6.0 ns with 4.6 ns routing). Because the core-side figure is already a known issue, the 114 LUT4 were not worth a worse placement, and the trial was taken out. The spy RTL is unchanged.
 
 The figures before the trial also differ from the result above, which was made on the same spy RTL. clk_core now reaches 182.75 to 196.43 MHz instead of 177.27 to 203.92 MHz, and clk_sdram 138.47 to 147.51 MHz instead of 142.49 to 149.77 MHz. clk_sdram still meets 133 MHz on every seed, and clk_core misses 200 MHz on every seed.
+
+## Capture settings kept over resets
+
+The spy core cleared its capture settings on a core reset, so capture stayed
+off until SPY_CONTROL was written again, and a write made during the reset was
+lost while SPY_CONTROL still read back as enabled. A host-domain reset set the
+host copy of SPY_CONTROL back to 0x800 without telling the core side, which
+went on capturing. A new N written with capture enabled kept the event already
+selected, where the specification restarts the rule.
+
+The core side now reloads SPY_CONTROL's value throughout a core reset and in
+the cycle after it as well as after each toggle, and every load restarts the
+capture rule. The host side sets SPY_CONTROL at configuration only, so a
+host-domain reset keeps both copies equal. `spy_tb` has a fifth run of 80
+events in four segments: a core reset, N = 12 written during a core reset, a
+host-domain reset, and N = 16 written while capturing. Its nine records are
+compared word for word with the model. On the spy RTL of commit 1136a6d the
+same testbench fails 11 checks:
+
+```
+spy_tb: access read 0x000200: status 0 value 0x00000800, expected status 0 value 0x00000c01
+spy_tb: record 3 word 0 is 0x051e0003, model 0x04e20003
+spy_tb: 324 checks, 11 failed
+```
+
+The old RTL captured nothing in the first three segments. `spy_faults.py`
+gained two planted faults: the host copy of bit 0 cleared by a host-domain
+reset, and a load that does not restart the rule.
+
+The core side was placed with `make spy-ooc` (seeds 1 and 2) and the same
+`flow/ooc.sh` call by hand (seeds 3 and 4). "Before" is the working tree on
+top of commit 2bfc2b9, whose spy RTL is that of commit 1136a6d. Seeds 1 and 2
+of "before" were run again and gave the figures of the shorter room check's
+record above to the last digit, so seeds 3 and 4 are taken from that record.
+
+| Seed | clk_core before | clk_core after | clk_sdram before | clk_sdram after | clk_host before | clk_host after |
+|---|---|---|---|---|---|---|
+| 1 | 196.43 | 167.64 | 143.62 | 150.42 | 218.87 | 207.56 |
+| 2 | 182.75 | 197.16 | 138.47 | 139.80 | 212.31 | 201.82 |
+| 3 | 185.87 | 185.67 | 147.51 | 140.33 | | 205.09 |
+| 4 | 185.77 | 190.44 | 141.84 | 152.28 | | 201.57 |
+
+The mean of clk_core moves from 187.71 to 185.23 MHz, and the spread of
+either tree is wider than the difference. The worst core path of seed 1 after
+the change runs from `changed` through the capture flag to the reset of a
+layer buffer's write data (the same header commit as before), not through the
+new reload logic. The unit has 4,141 LUT4 and 2,985 flip-flops placed, against
+4,157 and 2,983. After the change clk_sdram meets 133 MHz and clk_host and
+clk_link meet 167 MHz on every seed, and clk_core still misses 200 MHz on
+every seed.
+
+`constraints/crossings.txt` describes the settings as taken three cycles after
+their toggle. They are now also taken during a core reset, on the same held
+crossing. The crossing check of the whole design was not run after the change.
+The testbench makes every reset and write while the layers are idle, so a
+restart that splits the layers around the selected event is not checked.
+
+## Register file after the bus fixes
+
+The register file held the low half of a bank pattern in one register for
+both bus masters, and a window write could wait up to 128 host cycles for the
+crossing and then time out after another 128. It now keeps a low half per
+master, named by the arbiter's new `bus_master` output, waits at most 24 host
+cycles for the crossing and gives the crossing a timeout of 100.
+
+`register_file_tb` now writes interleaved patterns from both masters, and
+sweeps the core clock while it stops the clock as soon as the crossing has
+released the write before. On the old register file (with the `bus_master`
+connection taken out of the testbench) two interleaved patterns came out with
+the other master's low half, and the slowest write took 163 host cycles:
+
+```
+        core half period 47.00 ns: 163 host cycles, status 2, crossing started
+  FAIL  every window write ends within 128 host cycles of its take
+113 passed, 3 failed
+```
+
+After the change the same sweep ends every write within 104 to 126 host
+cycles (`make top-registers`, 116 passed, 0 failed). In the testbench's count
+a unit that never answers ends at 128.
+
+The register file has no make target of its own out of context. It was placed
+with the commands of `flow/ooc.sh` and `chparam -set OPERATIONAL 1` before
+`synth_ecp5`, because the default parameter builds the fallback image's
+register file without the windows. Files: `register_file.v`, `sync_bit.v`,
+`reset_sync.v`, `pulse_sync.v`, `config_sync.v`, `write_crossing.v`.
+
+| Seed | clk_host before | clk_host after | LUT4 before | LUT4 after | FF before | FF after |
+|---|---|---|---|---|---|---|
+| 1 | 146.84 | 154.77 | 2,024 | 2,031 | 1,304 | 1,336 |
+| 2 | 152.00 | 157.43 | 2,024 | 2,031 | 1,304 | 1,336 |
+
+The host clock misses 167 MHz before and after. Its worst path is the counter
+sweep (seed 1 before, `sweep` to `pending[4]`, 6.81 ns with 5.16 ns routing)
+or the counter lookup (seed 1 after, `lookup_index` to `counter_zero`,
+6.47 ns), not the bank path. The core clock reaches 314 MHz or more in every
+run.
