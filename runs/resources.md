@@ -341,3 +341,51 @@ over 703a3a4 with the U18 unit. Other units changed in that tree at the same
 time, so only the match unit's row is compared here. The unit still has
 1,385 more flip-flops than LUT4 equivalents, against 4,935 before. The whole
 design was not placed or routed with it.
+
+## Whole design after the removals
+
+The synthesis of `make match-resources MATCH_RES=build/res-final` on commit
+4dd44d1 (the shared eye scan, the register-file counters in block RAM, the
+rebuilt duplicate removal and the trimmed match unit all in place) gives:
+
+| Unit | LUT4 | CCU2C | LUT4 equivalent | FF | EBR | MULT18X18D | DPR16X4 | Before (19a7735) |
+|---|---|---|---|---|---|---|---|---|
+| Stub link receivers (6 layers) | 6,540 | 504 | 8,196 | 4,290 | 6 | 0 | 162 | 13,443 |
+| Sync link | 381 | 26 | 433 | 241 | 0 | 0 | 0 | 649 |
+| Stub path | 4,730 | 537 | 6,276 | 6,152 | 26 | 0 | 118 | 6,276 |
+| Match unit with engines | 5,480 | 36 | 8,896 | 10,281 | 48 | 0 | 836 | 11,604 |
+| Fit unit without duplicate removal | 1,568 | 1,305 | 4,474 | 9,240 | 46 | 80 | 74 | 4,456 |
+| Duplicate removal | 3,159 | 556 | 4,383 | 5,359 | 0 | 0 | 28 | 8,239 |
+| Track link | 1,007 | 138 | 1,283 | 995 | 2 | 0 | 0 | 1,278 |
+| Register file | 1,309 | 261 | 1,831 | 1,304 | 1 | 0 | 0 | 3,318 |
+| Bus arbiter | 69 | 0 | 69 | 131 | 0 | 0 | 0 | 69 |
+| Ethernet host port | 2,254 | 537 | 3,340 | 1,881 | 2 | 0 | 3 | 3,344 |
+| Flash unit | 1,943 | 171 | 2,285 | 1,563 | 1 | 0 | 0 | 2,243 |
+| Spy capture and SDRAM controller | 2,891 | 428 | 3,763 | 3,115 | 8 | 0 | 4 | 3,838 |
+| Clocks and resets | 96 | 43 | 182 | 123 | 0 | 0 | 0 | 182 |
+| Eye scan units and top level | 810 | 68 | 1,010 | 320 | 0 | 0 | 16 | 4 |
+| Whole design | 32,237 | 4,610 | 46,421 | 44,995 | 140 | 80 | 1,241 | 58,943 |
+
+The eye scan units (`left_scan`, `right_scan`, about 790 LUT4 equivalents
+together) sit at the top level and have no row of their own in
+`tb/match/unit_resources.py`, so they are counted with it.
+
+| Requirements' row | LUTs | Built | LUT4 equivalent | Ratio |
+|---|---|---|---|---|
+| Stub link receiver and aligner (6) | 4,200 | layer links, sync link, eye scan units | 9,418 | 2.2 |
+| Superstrip converter and stub store, road collector and combination builder | 7,100 | stub path | 6,276 | 0.88 |
+| Hit bitmap builder, pattern match engines | 27,000 | match unit | 8,896 | 0.33 |
+| Linearized χ² fitter (4) | 8,000 | fit unit without duplicate removal | 4,474 | 0.56 |
+| Duplicate removal and track link | 2,000 | duplicate removal, track link | 5,666 | 2.8 |
+| Ethernet host port and flash loader | 3,000 | host port, flash unit, register file, arbiter | 7,525 | 2.5 |
+| Spy capture and SDRAM controller | 2,500 | spy | 3,763 | 1.5 |
+| Total | 53,800 | | 46,421 | 0.86 |
+
+The whole design is now 86 % of the requirements' total. Four rows stay above
+their estimates: the link receivers, the duplicate removal with the track
+link, the host side with the register file (which no row names) and the spy.
+The duplicate removal's compare of one candidate with 48 slots at one
+candidate per cycle needs about 2,700 LUT4 equivalents on its own
+(runs/ooc-fit.md), and the link's 8b/10b decoders and FIFOs about 540 per
+layer, so those two rows cannot reach their estimates without cutting function.
+The spy fixes of commit a47eef5 came after this synthesis.
