@@ -15,6 +15,7 @@ COLOURS = {
     "core": (204, 121, 167),
     "link": (0, 158, 115),
     "registers": (240, 228, 66),
+    "host": (150, 80, 200),
     "clocks": (86, 180, 233),
     "io": (120, 120, 120),
     "other": (60, 60, 60),
@@ -27,10 +28,14 @@ def unit_of(cell_name, cell_type):
     if cell_type in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC"):
         return "io"
     parts = re.split(r"[.]", cell_name.lstrip("\\"))
+    if parts[0] == "datapath" and len(parts) > 1:
+        parts = parts[1:]
     if parts[0] == "core" and len(parts) > 2 and parts[1] in ("stubs", "match", "fit"):
         return parts[1]
     if parts[0] in ("core", "registers", "clocks"):
         return parts[0]
+    if parts[0] in ("host", "flash", "spy", "arbiter"):
+        return "host"
     if parts[0].startswith(("layers", "sync", "tracks", "left_period")):
         return "link"
     return "other"
