@@ -229,3 +229,45 @@ M18  caught   stub-bench     rtl/stub/stub_path.v:290 plus-one (256 s)  FAIL  b2
 ```
 
 The whole table was not run again after these changes.
+
+## Whole table after the closure changes
+
+`make mutate MUTATE_JOBS=2` ran every row on commit 5c9539e, whose RTL,
+constraints and flow are those of the release candidate, in 1,538 s on a
+machine that was placing and routing at the same time. Fourteen rows were
+caught and two lines were gone: the duplicate removal was rewritten at 2a2e255,
+and the fallback's nextpnr line gained `--pre-place flow/floorplan.py` at
+0ddb19b.
+
+```
+M01  caught   top-pins       constraints/l1tf.lpf:18 io-type (1 s)
+M02  caught   flow-settings  mk/top.mk:50 drop-option (1 s)  line moved to 64
+M03  caught   link-tb        rtl/link/link_fifo.v:81 drop-assignment (196 s)  line moved to 79
+M04  caught   match-sim      rtl/match/match_unit.v:401 plus-one (164 s)  line moved to 531, nearest of 2 equal lines
+M05  caught   match-sim      rtl/match/match_unit.v:426 drop-assignment (140 s)  line moved to 572
+M07  caught   stub-bench     rtl/stub/stub_layer.v:179 stuck-one (256 s)  line moved to 331
+M08  caught   fit-netlist-sim rtl/fit/fit_multiplier.v:40 plus-one (618 s)
+M09  gone     fit-sim        rtl/fit/fit_duplicates.v:224 plus-one (0 s)  line is gone
+M11  caught   top-registers  rtl/top/write_crossing.v:145 plus-one (3 s)
+M12  caught   top-crossings  flow/full_report.py:78 plus-one (61 s)  line moved to 310
+M13  caught   top-crossings  flow/crossings.py:157 swap-comparison (59 s)  line moved to 162
+M14  caught   top-pins       constraints/l1tf.lpf:26 io-type (0 s)
+M15  gone     flow-settings  mk/top.mk:37 swap-choice (0 s)  line is gone
+M16  caught   link-tb        rtl/link/sync_link.v:125 plus-one (176 s)  line moved to 128
+M17  caught   top-registers  rtl/top/register_file.v:224 negate-condition (3 s)  line moved to 302
+M18  caught   stub-bench     rtl/stub/stub_path.v:290 plus-one (225 s)
+```
+
+M09 and M15 were marked gone, and `mutate.py draw --seed 3 --count 1 fit
+settings` added M19 and M20 from commit 7394c1e. `mutate.py run --ids M19
+M20` caught both on commit 6810449:
+
+```
+M19  caught   fit-sim        rtl/fit/fit_fitter.v:130 drop-assignment (75 s)  FAIL arithmetic and clamps, random sets
+M20  caught   flow-settings  mk/top.mk:45 drop-option (1 s)  FAIL  pnr-fallback: options as recorded, dropped --detailed-timing-report
+```
+
+Every live row is caught. The hand-written LUT4 cells of the match unit sit
+under `ifdef SYNTHESIS`, which the match-sim check does not simulate; no row
+falls on them, and `make match-sim-cells` is the check that would see such a
+fault.
