@@ -26,6 +26,11 @@ module fit_duplicates (
     output reg         done_overflow
 );
 
+    // Hold the sharing setting beside the compare, away from the register file
+    (* keep *) reg [2:0] share;
+    always @(posedge clk)
+        share <= cfg_dup_share;
+
     localparam SLOTS = 48;
 
     // An absent layer is stored as 8'h00 and compared as 8'h7f, so it never
@@ -224,8 +229,8 @@ module fit_duplicates (
             direct_half[4 * (d - 1) +: 4] <= halves(direct_match[6 * (d - 1) +: 6]);
             direct_lower[d]  <= item_chi2 >= stage_chi2[d - 1];
             direct_same[d]   <= stage_candidate[d - 1] && stage_epoch[d - 1] == epoch;
-            direct_dup[d]    <= direct_same[d] && enough(direct_half[4 * (d - 1) +: 4], cfg_dup_share);
-            direct_beaten[d] <= direct_same[d] && enough(direct_half[4 * (d - 1) +: 4], cfg_dup_share)
+            direct_dup[d]    <= direct_same[d] && enough(direct_half[4 * (d - 1) +: 4], share);
+            direct_beaten[d] <= direct_same[d] && enough(direct_half[4 * (d - 1) +: 4], share)
                              && direct_lower[d];
         end
     end
@@ -242,7 +247,7 @@ module fit_duplicates (
 
     generate
         for (z = 0; z < SLOTS; z = z + 1) begin : slot_view
-            assign slot_enough[z]   = enough(slot_half[4 * z +: 4], cfg_dup_share);
+            assign slot_enough[z]   = enough(slot_half[4 * z +: 4], share);
             assign patch_dup[z]     = set_4[z] ? direct_dup[3] : set_5[z] && direct_dup[4];
             assign patch_beaten[z]  = set_4[z] ? direct_beaten[3] : set_5[z] && direct_beaten[4];
             assign open_live[z]     = !set_4[z] && !set_5[z] && slot_live[z];

@@ -33,9 +33,19 @@ module layer_merge #(
     output reg  [1:0]  lane_bad
 );
     localparam PERIOD = 625;
+    localparam [9:0] TICK_POSITION = TICK_LAG;
+
+    // Hold the window edges in registers beside the merge. The setting comes
+    // from one register for every layer of a side, so without them its adders
+    // and the window compare ended up shared and far from the lanes.
+    (* keep *) reg [9:0] window, window_after, window_high;
+    always @(posedge clk_link) begin
+        window       <= {4'd0, cfg_skew_window};
+        window_after <= {4'd0, cfg_skew_window} + 10'd1;
+        window_high  <= PERIOD - {4'd0, cfg_skew_window};
+    end
 
     // period position, counted from the estimated boundary
-    wire [9:0]  window = {4'd0, cfg_skew_window};
     reg  [9:0]  position;
     reg  [1:0]  current_tag;
 
@@ -55,7 +65,15 @@ module layer_merge #(
     // Header window of both lanes and the event a header taken now belongs
     // to. The event steps in the middle of the period, outside every window,
     // so the lanes check the number bytes against a value that holds still.
-    assign window_open = position <= window || position >= PERIOD - window;
+    // Register the window flag, computed from the position of the next cycle,
+    // so the lanes of the layer see a flop and not the compare.
+    wire [9:0] position_next = rst_link || !phased ? 10'd1023
+                             : tick ? TICK_POSITION
+                             : position != 10'd1023 ? position + 10'd1 : position;
+    reg window_held;
+    always @(posedge clk_link)
+        window_held <= position_next <= window || position_next >= window_high;
+    assign window_open = window_held;
 
     always @(posedge clk_link) begin
         if (rst_link || !phased)
@@ -179,7 +197,7 @@ module layer_merge #(
                     finished[frame_tag[2 * p]][p] <= 1'b1;
                     if (frame_bad[p]) bad[frame_tag[2 * p]][p] <= 1'b1;
                 end
-                if (position == window + 10'd1 && !present[current_tag[0]][p]
+                if (position == window_after && !present[current_tag[0]][p]
                     && !header_valid[p] && current_open)
                     absent[current_tag[0]][p] <= 1'b1;
             end

@@ -180,10 +180,22 @@ module register_file #(
     wire [90:0] taps_host    = {taps_right_host, taps_left_host};
     wire [12:0] aligned_host = {aligned_right_host, aligned_left_host};
 
+    // Take the address one cycle after the arbiter, in registers beside the
+    // decoders, because the arbiter's address register cannot reach the
+    // memory-window writes within one host cycle. The arbiter holds the
+    // address while bus_valid is high, and an access that has just ended
+    // leaves valid_held low for one cycle, so a new address is always held.
+    reg  [23:0] address_held;
+    reg         valid_held;
+    always @(posedge clk_host) begin
+        address_held <= bus_address;
+        valid_held   <= bus_valid && !bus_ready && !rst_host;
+    end
+
     // decode
-    wire [23:0] address = bus_address;
+    wire [23:0] address = address_held;
     wire        counter_clash;
-    wire        take = bus_valid && !bus_ready && !busy && !counter_reading && !counter_clash;
+    wire        take = bus_valid && valid_held && !bus_ready && !busy && !counter_reading && !counter_clash;
     wire        datapath = OPERATIONAL != 0;
     wire        to_flash = address >= 24'h000300 && address <= 24'h0004FC;
     wire        to_port  = address >= 24'h000500 && address <= 24'h0005FC;
