@@ -23,20 +23,24 @@ name starts with the prefix and whose type is listed is bound to the region.
 Cells that the packer made (carry chains) are matched by the name of the net
 that they drive.
 
-=========  ===============  ======================  ===========================================
-Region     Tiles            Cells                   Reason
-=========  ===============  ======================  ===========================================
-fitter0    X 2-64, Y 22-40  fitter 0, MULT18X18D    multipliers on the left half of the Y 34
-                            and DP16KD              row, constant RAMs in the Y 22 row
-fitter1    X 66-124,        fitter 1, same types    right half of the same rows
-           Y 22-40
-fitter2    X 2-64, Y 46-64  fitter 2, same types    left half of the Y 58 multiplier row,
-                                                    constant RAMs in the Y 46 row
-fitter3    X 66-124,        fitter 3, same types    right half of the same rows
-           Y 46-64
-=========  ===============  ======================  ===========================================
+===========  ===============  ======================  ===========================================
+Region       Tiles            Cells                   Reason
+===========  ===============  ======================  ===========================================
+fitter0      X 2-64, Y 22-40  fitter 0, MULT18X18D    multipliers on the left half of the Y 34
+                              and DP16KD              row, constant RAMs in the Y 22 row
+fitter1      X 66-124,        fitter 1, same types    right half of the same rows
+             Y 22-40
+fitter2      X 2-64, Y 46-64  fitter 2, same types    left half of the Y 58 multiplier row,
+                                                      constant RAMs in the Y 46 row
+fitter3      X 66-124,        fitter 3, same types    right half of the same rows
+             Y 46-64
+phase_right  X 114-124,       right phase detector,   probe toggle and both samplers within a few
+             Y 44-54          slice cells             tiles, for the 1.0 ns bound of the toggle
+phase_left   X 2-12,          left phase detector,    the same on the left side
+             Y 40-50          slice cells
+===========  ===============  ======================  ===========================================
 
-Each region holds 26 multiplier sites for a fitter's 20 and 28 block RAM
+Each fitter region holds 26 multiplier sites for a fitter's 20 and 28 block RAM
 sites for its 11. The fitter's logic, about 1,100 LUT4 and 2,300 flip-flops,
 is not bound. It follows its multipliers and RAMs, because nearly every net
 of the fitter reaches one of them.
@@ -48,6 +52,11 @@ map then showed its hottest band over the Y 34 row, on the fitters and the
 register file beside them (runs/congestion.md). A first table that bound every
 cell of each fitter held the placer's strict legaliser for more than
 30 minutes, so only the multipliers and RAMs are bound.
+
+In full run 7 the right side's probe toggle and its falling-edge sampler were
+placed ten tiles apart, and the toggle reached the sampler in 1.48 to 2.12 ns
+on all four seeds against the 1.0 ns that decides the link clock phase, so the
+two phase detectors got regions of their own.
 
 The fallback image has no fitters. The script finds no datapath cell there
 and leaves every region empty. In the operational image a region that binds
