@@ -24,10 +24,14 @@ def design_name(name, cell):
             return cell.ports[port].net.name
     return name
 
+# create each region once, several lines may bind cells to it
+created = set()
 for name, x0, y0, x1, y1, types, prefix in regions:
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    if name not in created:
+        ctx.createRectangularRegion(name, x0, y0, x1, y1)
+        created.add(name)
 
-counts = {region[0]: 0 for region in regions}
+counts = {(region[0], region[6]): 0 for region in regions}
 datapath = False
 for cell_name, cell in ctx.cells:
     full_name = design_name(cell_name, cell)
@@ -35,13 +39,13 @@ for cell_name, cell in ctx.cells:
     for name, x0, y0, x1, y1, types, prefix in regions:
         if (types is None or cell.type in types) and full_name.startswith(prefix):
             ctx.constrainCellToRegion(cell_name, name)
-            counts[name] += 1
+            counts[(name, prefix)] += 1
             break
 
 # The fallback image has no datapath, so its regions stay empty.
-for name, count in counts.items():
-    print(f"floorplan: region {name}, {count} cells")
+for (name, prefix), count in counts.items():
+    print(f"floorplan: region {name}, {prefix}, {count} cells")
     if count == 0 and datapath:
-        raise ValueError(f"floorplan: region {name} matches no cell")
+        raise ValueError(f"floorplan: region {name} matches no cell with {prefix}")
 if not datapath:
     print("floorplan: no datapath cells, every region is empty")

@@ -15,7 +15,7 @@ echo "floorplan_test: good table"
 FLOORPLAN=$cases/good.txt nextpnr-ecp5 --85k --package CABGA381 --out-of-context --placer static --no-route \
   --pre-place flow/floorplan.py --json "$out/design.json" --write "$out/placed.json" -l "$out/good.log" \
   > "$out/good.out" 2>&1 || { cat "$out/good.out"; echo "floorplan_test: FAIL, good table refused"; exit 1; }
-grep "floorplan: region box, 16 cells" "$out/good.out" || { echo "floorplan_test: FAIL, register not bound"; exit 1; }
+grep "floorplan: region box, datapath., 16 cells" "$out/good.out" || { echo "floorplan_test: FAIL, register not bound"; exit 1; }
 python3 - "$out/placed.json" <<'PY' || { echo "floorplan_test: FAIL, register outside its region"; exit 1; }
 import json, re, sys
 modules = json.load(open(sys.argv[1]))["modules"]
