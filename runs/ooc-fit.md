@@ -279,3 +279,21 @@ The constant RAM to multiplier paths run from a register to a register with no l
 The rebuilt kept list was run out of context alone. The whole unit (`make fit-ooc`) and the full design were not run with it, so its timing beside the fitters and its effect on the full-design routing are not known. The stage 1 compare and the stage 2 trees rely on keep attributes, which fix the shape of the cones in this Yosys version only. Hold was not checked.
 
 Seeds 2 to 4 of 1dd423a were not run. After runs 40 to 44 the loop index of the gate registers in `fit_duplicates` was renamed, because Yosys kept a dead register for an index shared by two processes and warned of conflicting drivers. The logic is the same, and the runs were not repeated. Hold was not checked. The DSP block's internal path between its registers is not in nextpnr's timing model. Only the worst path of each run is reported, so the margin of the other paths is not known. The unit was not run in the full design.
+
+## Whole fit unit after the new duplicate removal
+
+`make fit-ooc FIT_SEED=n` on commit 4dd44d1 (the rebuilt duplicate removal
+inside the fit unit), seeds side by side on a loaded machine:
+
+| Seed | Before (af3f897) | After (4dd44d1) |
+|---|---|---|
+| 1 | 186.64 MHz | stopped with 79 arcs left after 1,869 s of routing |
+| 2 | 193.20 MHz | 186.46 MHz |
+| 3 | 194.21 MHz | 179.99 MHz |
+| 4 | 201.29 MHz | 185.87 MHz |
+
+The duplicate removal alone meets 200 MHz on four seeds, but the whole unit
+is slower than before on every seed that finished, and seed 1's router spent
+its last half hour on a few arcs around the multipliers. The better figures,
+those of af3f897, stay in the known issues. The limiting paths were not
+analysed in this round.

@@ -333,3 +333,11 @@ walked. The road FIFO holds two events of 60-bit roads (2 EBR). The whole stub p
 
 Hold timing and the placement of the unit inside the full design are not part of these
 runs.
+
+## Run after the closure changes
+
+`make stub-ooc` on commit 4dd44d1, whose stub path RTL is unchanged since
+0255b01: 201.86, 198.73, 194.59 and 195.58 MHz on seeds 1 to 4, the same as
+the recorded figures within 0.04 MHz. In full run 7 the stub path's
+stub-register to open-hit path (8 LUT levels) limited clk_core to 127 to
+136 MHz on three seeds, because the layer's cells spread over about 20 rows.
