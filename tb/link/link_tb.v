@@ -175,9 +175,9 @@ module link_tb;
                 stub = stub_word(lane, event_number, (position - 3) / 4);
                 frame_character = {1'b0, stub[31 - 8 * ((position - 3) % 4) -: 8]};
             end else if (position < 246)
-                frame_character = 9'h1BC;
+                frame_character = kind == 3'd6 ? 9'h000 : 9'h1BC;
             else if (position == 246)
-                frame_character = kind == 3'd4 ? 9'h1BC : 9'h1FD;
+                frame_character = kind == 3'd4 ? 9'h1BC : kind == 3'd6 ? 9'h000 : 9'h1FD;
             else if (position == 247)
                 frame_character = count + (kind == 3'd5);
             else begin
@@ -948,7 +948,7 @@ module link_tb;
 `endif
 
         // faults: bad CRC, wrong event number, header outside the window,
-        // no trailer, wrong stub count
+        // no trailer, wrong stub count, too many stubs
         n = phase_period + 5;
         fault[8 * 256 + ((EVENT_BASE + n) & 255)] = 3'd1;
         expect_lane_range(8, n, n, 2'd1);
@@ -960,6 +960,9 @@ module link_tb;
         expect_lane_range(2, n + 1, n + 1, 2'd1);
         fault[11 * 256 + ((EVENT_BASE + n + 2) & 255)] = 3'd5;
         expect_lane_range(11, n + 2, n + 2, 2'd1);
+        // a 61st stub in place of the fill and trailer on lane 8 of the 60-stub event
+        fault[8 * 256 + (big_event & 255)] = 3'd6;
+        expect_lane_range(8, big_event - EVENT_BASE, big_event - EVENT_BASE, 2'd1);
 
         // retrain lane 6 while the others run
         retrain_period = phase_period + 8;
