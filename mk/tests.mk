@@ -171,6 +171,41 @@ test: tests-top-dead-lane
 tests-top-link-faults:
 	PLANTED_OUT=$(TESTS_BUILD)/top/planted bash tb/top/link_planted.sh
 
+# Netlist smoke test, outside CI: the whole design synthesized, then ci_short on the netlist with
+# Yosys' cell models. Synthesis alone takes longer than the CI budget allows.
+NETLIST_BUILD := build/netlist
+.PHONY: netlist-smoke netlist-smoke-planted
+
+netlist-smoke:
+	bash tb/top/netlist_smoke.sh $(NETLIST_BUILD)/clean
+
+# a planted bank fault in a copy of rtl/, which the netlist run must catch
+netlist-smoke-planted:
+	bash tb/top/netlist_planted.sh $(NETLIST_BUILD)/planted
+
+# Full-length runs, outside CI: 10,000 nominal and 10,000 busy events, written by the model in
+# chunks that run side by side, every frame compared with the model
+FULL_LENGTH_BUILD := build/full-length
+FULL_LENGTH_EVENTS ?= 10000
+FULL_LENGTH_CHUNKS ?= 4
+FULL_LENGTH_JOBS ?= 4
+.PHONY: tests-top-full-length tests-top-full-length-planted
+
+FULL_LENGTH_CASES := $(FULL_LENGTH_BUILD)/cases/nominal/stamp $(FULL_LENGTH_BUILD)/cases/busy/stamp
+
+$(FULL_LENGTH_BUILD)/cases/%/stamp: $(wildcard model/l1tf/*.py) data/bank.hex data/constants.hex
+	rm -rf $(@D)
+	PYTHONPATH=model python3 -m l1tf full-length --out $(FULL_LENGTH_BUILD)/cases --mix $* \
+	  --events $(FULL_LENGTH_EVENTS) --chunks $(FULL_LENGTH_CHUNKS)
+	touch $@
+
+# a short copy of the first chunk with one expected bit flipped must fail
+tests-top-full-length-planted: $(TESTS_BUILD)/top/verilator/Vtop_tb $(FULL_LENGTH_CASES)
+	python3 tb/top/full_length.py $< $(FULL_LENGTH_BUILD)/cases --out $(FULL_LENGTH_BUILD)/runs --plant 12
+
+tests-top-full-length: $(TESTS_BUILD)/top/verilator/Vtop_tb $(FULL_LENGTH_CASES) tests-top-full-length-planted
+	python3 tb/top/full_length.py $< $(FULL_LENGTH_BUILD)/cases --out $(FULL_LENGTH_BUILD)/runs --jobs $(FULL_LENGTH_JOBS)
+
 # floorplan script on a small design: a table that binds, then one with a stale region that must fail
 .PHONY: tests-floorplan
 tests-floorplan:

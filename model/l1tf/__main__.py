@@ -81,6 +81,14 @@ def command_rates(arguments):
     return 0
 
 
+def command_full_length(arguments):
+    from . import cases, full_length
+    emulator = cases.load_emulator(arguments.data)
+    for mix in arguments.mix:
+        full_length.write_mix(emulator, mix, arguments.events, arguments.chunks, arguments.out)
+    return 0
+
+
 def compare_files(expected, actual):
     """Byte comparison of two files; returns a message naming the first differing line, or None."""
     try:
@@ -180,6 +188,14 @@ def main(argv=None):
     rates.add_argument("--events", type=int, default=2000, help="events per sample")
     rates.add_argument("--scan-events", type=int, default=500, help="events per sample and cut in the scan")
     rates.set_defaults(run=command_rates)
+
+    full = commands.add_parser("full-length", help="write long nominal and busy samples for the top-level testbench")
+    full.add_argument("--out", required=True, help="folder for the chunk folders")
+    full.add_argument("--data", default=os.path.join(ROOT, "data"))
+    full.add_argument("--mix", nargs="+", choices=("nominal", "busy"), default=["nominal", "busy"])
+    full.add_argument("--events", type=int, default=10000, help="events per mix")
+    full.add_argument("--chunks", type=int, default=4, help="chunks per mix, each one simulation")
+    full.set_defaults(run=command_full_length)
 
     check = commands.add_parser("check", help="regenerate ci_short and rerun every committed case, comparing bytes")
     check.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases"))
