@@ -34,10 +34,6 @@ fitter2      X 2-64, Y 46-64  fitter 2, same types    left half of the Y 58 mult
                                                       constant RAMs in the Y 46 row
 fitter3      X 66-124,        fitter 3, same types    right half of the same rows
              Y 46-64
-phase_right  X 118-121,       right probe toggle and  toggle and both samplers within four
-             Y 48-51          its two samplers        tiles, for the 1.0 ns bound of the toggle
-phase_left   X 24-27,         left probe toggle and   the same on the left side
-             Y 36-39          its two samplers
 ===========  ===============  ======================  ===========================================
 
 Each fitter region holds 26 multiplier sites for a fitter's 20 and 28 block RAM
@@ -55,12 +51,15 @@ cell of each fitter held the placer's strict legaliser for more than
 
 In full run 7 the right side's probe toggle and its falling-edge sampler were
 placed ten tiles apart, and the toggle reached the sampler in 1.48 to 2.12 ns
-on all four seeds against the 1.0 ns that decides the link clock phase, so the
-two phase detectors got regions of their own. Binding every cell of each
-detector (about 120) to an 11 by 11 tile box held the strict legaliser of full
-run 8 for more than ten minutes, so that run was stopped and only the toggle
-and its two samplers are bound, to a 4 by 4 box where run 7 had placed them.
-Several lines of the table may bind cells to one region.
+on all four seeds against the 1.0 ns that decides the link clock phase. Two
+tables bound the phase detectors to regions: every cell of each detector
+(about 120) in an 11 by 11 tile box, and only the toggle and its two samplers
+in a 4 by 4 box. With either, the static placer's strict legaliser ran for
+more than seven minutes without finishing on all four seeds of full run 8, as
+it had with every fitter cell bound, while regions that bind only multipliers
+and block RAMs legalise at once. So slice cells are not bound, and the probe
+toggle's bound stays open. Several lines of the table may bind cells to one
+region.
 
 The fallback image has no fitters. The script finds no datapath cell there
 and leaves every region empty. In the operational image a region that binds
