@@ -564,7 +564,13 @@ module stub_path (
     /* verilator lint_off UNUSEDSIGNAL */
     wire        info_ready;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        info_push = result_valids[0];
+    // Drop a result in the cycle after a walk clear. The layers clear their lookups a cycle
+    // late, so a road popped six cycles before a cap still returns then and would wait in the
+    // A stage until the next event's start.
+    reg         walk_clear_1;
+    always @(posedge clk)
+        walk_clear_1 <= walk_clear;
+    wire        info_push = result_valids[0] && !walk_clear_1;
     stub_queue #(.WIDTH(87)) road_info (
         .clk(clk), .clear(rst || walk_clear), .push(info_push),
         .push_data({push_pick, |push_zero, &push_single, info_8[12:7], push_single, push_wrap, push_empty,

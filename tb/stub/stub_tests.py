@@ -703,6 +703,32 @@ def case_reset_intake(seed):
     return case
 
 
+def case_cap_flush(seed):
+    """caps reached among single-combination roads, each followed by a small event"""
+    case = Case("cap_flush", seed, 11 * PERIOD)
+    road_sets = {}
+    # the long road's size moves the cap across the pipeline of the roads behind it
+    for n, lengths in enumerate([(4, 4, 3, 5, 1, 1), (3, 3, 3, 3, 3, 1), (2, 2, 2, 2, 3, 5),
+                                 (4, 4, 4, 2, 2, 1), (5, 7, 7, 1, 1, 1)]):
+        stubs = [[] for _ in range(LAYERS)]
+        roads = []
+        for r in range(41):
+            codes = [(r * 37 + layer * 11 + n) % 128 * 2 for layer in range(LAYERS)]
+            for layer in range(LAYERS):
+                count = lengths[layer] if r == 0 else 1
+                stubs[layer] += [stub_in(case.rng, codes[layer]) for _ in range(count)]
+            roads.append((codes, [0] * LAYERS))
+        for layer in range(LAYERS):
+            case.rng.shuffle(stubs[layer])
+        case.event(0xe00 + 2 * n, START + 2 * n * PERIOD, stubs, spacing=2)
+        road_sets[2 * n] = roads
+        small = [[stub_in(case.rng, 2 * layer)] for layer in range(LAYERS)]
+        case.event(0xe01 + 2 * n, START + (2 * n + 1) * PERIOD, small, spacing=2)
+        road_sets[2 * n + 1] = [([2 * layer for layer in range(LAYERS)], [0] * LAYERS)]
+    case.road_maker = lambda k, stubs: (60, 0, road_sets.get(k, []))
+    return case
+
+
 def case_reset_combinations(seed):
     """core reset while an event's combinations stream out"""
     case = Case("reset_comb", seed, 6 * PERIOD)
@@ -978,8 +1004,8 @@ def case_lanes(seed):
 
 
 CASES = [case_basic, case_lists, case_cap, case_single, case_back_to_back, case_mismatch, case_forced,
-         case_reset_intake, case_reset_combinations, case_reset_start, case_starved, case_long, case_lanes,
-         case_worst, case_walk, case_overlap, case_skid]
+         case_reset_intake, case_cap_flush, case_reset_combinations, case_reset_start, case_starved,
+         case_long, case_lanes, case_worst, case_walk, case_overlap, case_skid]
 
 
 def main():

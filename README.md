@@ -182,8 +182,8 @@ release. Later commits are listed under "After release 1.0".
 ### Open
 
 * clk_core misses 150 MHz: 129.37, 142.51 and 131.15 MHz on seeds 2 to 4 of
-  full run 8 (135.61 at best in full run 7), limited by the stub path's stub-
-  register to open-hit path (8 LUT levels spread over about 20 rows). clk_host
+  full run 8 (135.61 at best in full run 7), limited by the stub path's
+  stub-register to open-hit path (8 LUT levels spread over about 20 rows). clk_host
   misses 125 MHz: 122.34, 111.15 and 118.54 MHz, on the arbiter's reset into
   the flash unit and the held bus address into the crossing word's synchronous
   reset. Seed 1, the committed seed, had not finished routing when this
@@ -232,6 +232,19 @@ release. Later commits are listed under "After release 1.0".
 * The netlist smoke test cannot run the reset scenarios, because forcing the
   register bus does not reach the netlist.
 
+### After release 1.0
+
+* The commit after release 1.0 fixes the extra combination after a capped event: the
+  stub path drops a lookup result that arrives in the cycle after a walk
+  clear, because the layers clear their own lookups a cycle later. The new
+  stub-path case cap_flush fails without the fix (events 1, 3, 5 and 9 carry
+  one extra combination) and passes with it, and `make stub-bench` (304
+  checks) and `make tests-top` (16 checks) pass. The busy windows of the
+  full-length run that differed (events 0x5000 to 0x5089, 20800 to 20919 and
+  27980 to 28099) match the model in the stub-path testbench with the fix.
+  The fix has not been through a full-size run, the stub path's
+  out-of-context run or a full-length rerun.
+
 ## Known issues
 
 | Issue | Reason or figure |
@@ -264,6 +277,6 @@ release. Later commits are listed under "After release 1.0".
 | Back-to-back requests are dropped | the host port handles one frame at a time and counts the rest in FRAMES_DROPPED |
 | Spy capture tests reduce the ring in CI | the full 4,096-record ring only in `make spy-bench-full`; a restart in the middle of a split event is not tested |
 | One idle character is broken when the period counter phases | the track lanes' character grid follows the period phase |
-| Busy events after a capped event carry one extra combination | a road looked up six cycles before the cap survives the walk clear (96 of 10,000 busy events in release 1.0); fixed after the release, not yet run full-size |
+| Busy events after a capped event carry one extra combination in release 1.0 | a road looked up six cycles before the cap survives the walk clear (96 of 10,000 busy events); fixed after the release, not yet run full-size or full-length |
 | Three testbenches fail under Verilator only | link eye-centre check, host DR-7 first-cycle read, spy first access; coverage was not measured on the release commit (runs/coverage.md) |
 | Board parts not named | the PHY, SDRAM and flash parts, PHY straps and boot pins are assumptions of doc/timing.rst and doc/pins.rst |
