@@ -35,8 +35,6 @@ PATCHES = [
 WAIVED = [
     ("rtl/fit/fit_unit.v", "function [1023:0] locate_table", "endfunction",
      "constant function of a localparam, evaluated when the design is elaborated"),
-    ("rtl/fit/fit_constant_ebr.v", "if (write_half[0]) word[17:0] <= 18'bx;", "if (write_half[1]) word[35:18] <= 18'bx;",
-     "model of an undefined read of a half written in the same cycle, which the fitter never issues"),
 ]
 
 

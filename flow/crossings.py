@@ -53,7 +53,10 @@ def load_rules(path):
                 compiled = re.compile(pattern)
             except re.error as error:
                 raise CheckError(f"{path}:{number}: bad pattern {pattern}: {error}")
-            rules.append({"line": number, "pattern": compiled, "text": pattern, "launch": launch,
+            clocks = launch.split(",")
+            if "" in clocks or ("*" in clocks and len(clocks) > 1):
+                raise CheckError(f"{path}:{number}: launch clocks {launch} are neither * nor a list of names")
+            rules.append({"line": number, "pattern": compiled, "text": pattern, "launch": launch, "clocks": clocks,
                           "amount": float(amount), "unit": unit, "kind": kind, "note": note, "hits": 0})
     if not rules:
         raise CheckError(f"{path} holds no rules")
@@ -180,6 +183,16 @@ def main():
             if kind == "synchronizer":
                 if cell["type"] != "TRELLIS_FF":
                     return "first stage is not a flip-flop"
+
+                # Only routing may lie between the launching flop and the first stage, because a LUT
+                # there can glitch or mix clocks.
+                bits = [bit for bit in cell["connections"].get(port, []) if isinstance(bit, int)]
+                source = driver.get(bits[0]) if len(bits) == 1 else None
+                if source is None or module["cells"][source[0]]["type"] != "TRELLIS_FF" or source[1] != "Q":
+                    feeding = sorted({name for cells in launches(cell_name, port).values() for name in cells})
+                    driven = f"{module['cells'][source[0]]['type']} {source[0]}" if source else "no cell"
+                    return (f"first stage is driven by {driven}, not straight from a flip-flop, "
+                            f"and reached from {', '.join(feeding) or 'nothing'}")
                 followers = [sink for bit in cell["connections"].get("Q", []) for sink in sinks.get(bit, [])]
                 if len(followers) != 1:
                     return f"first stage drives {len(followers)} inputs, not one second stage"
@@ -225,10 +238,17 @@ def main():
     failed = 0
     pairs_seen = set()
     print(f"crossings: {len(crossings)} capture inputs fed from another clock")
+
+    # a rule names a clock by a part of its net name, or names every clock by *
+    def named(rule, domain):
+        return rule["clocks"] == ["*"] or any(clock in domain for clock in rule["clocks"])
+
     for (cell_name, port), captured, foreign in crossings:
+        # take the first rule that names every launch clock, else the closest for the report
         matching = [r for r in rules if r["pattern"].fullmatch(f"{cell_name}.{port}")]
-        rule = next((r for r in matching if r["launch"] == "*" or any(r["launch"] in d for d in foreign)),
-                    matching[0] if matching else None)
+        covering = [r for r in matching if all(named(r, domain) for domain in foreign)]
+        partial = [r for r in matching if any(named(r, domain) for domain in foreign)]
+        rule = (covering + partial + matching + [None])[0]
         for domain in foreign:
             pairs_seen.add((domain, captured))
         launch_text = ", ".join(sorted(foreign))
@@ -238,15 +258,16 @@ def main():
             print(f"  FAIL  {cell_name}.{port}  {launch_text} -> {captured}  {delay:.2f} ns, no stated crossing")
             continue
         rule["hits"] += 1
+        unnamed = sorted(domain for domain in foreign if not named(rule, domain))
+        if unnamed:
+            failed += 1
+            print(f"  FAIL  {cell_name}.{port}  launched by {launch_text}, rule line {rule['line']} "
+                  f"names {rule['launch']} and leaves out {', '.join(unnamed)}")
+            continue
         problem = structure(rule["kind"], cell_name, port, captured)
         if problem:
             failed += 1
             print(f"  FAIL  {cell_name}.{port}  {rule['kind']} (rule line {rule['line']}): {problem}")
-            continue
-        if rule["launch"] != "*" and not any(rule["launch"] in domain for domain in foreign):
-            failed += 1
-            print(f"  FAIL  {cell_name}.{port}  launched by {launch_text}, rule line {rule['line']} "
-                  f"expects {rule['launch']}")
             continue
         if rule["unit"] == "ns":
             bound = rule["amount"]

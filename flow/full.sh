@@ -57,6 +57,9 @@ echo "full: fallback, $(tail -1 "$out/fallback.out")"
 grep -q "^rc=0 " "$out/fallback.out" || status=1
 python3 flow/full_report.py "$out/fallback" > "$out/fallback/summary.txt" 2>&1 || status=1
 cat "$out/fallback/summary.txt"
+python3 flow/crossings.py --routed "$out/fallback/routed.json" --report "$out/fallback/report.json" --log "$out/fallback/pnr.log" \
+    --rules constraints/crossings.txt > "$out/fallback/crossings.txt" 2>&1 || status=1
+echo "  crossings: $(tail -1 "$out/fallback/crossings.txt")"
 
 # placement picture and bitstream of the committed seed
 python3 flow/placement_png.py "$out/seed$committed/routed.json" "$out/placement.png" || status=1

@@ -98,14 +98,19 @@ if want registers; then
     fi
 fi
 
-# crossing checker and placement picture on a small two-clock design
-probe() {
-    local name=$1; shift
+# crossing checker and placement picture on small routed designs
+route() {
+    local name=$1 top=$2 lpf=$3; shift 3
     mkdir -p "$out/$name"
-    yosys -q -l "$out/$name/synth.log" -p "read_verilog $* rtl/top/tb/crossing_probe.v rtl/top/sync_bit.v rtl/top/reset_sync.v rtl/top/config_sync.v rtl/top/pulse_sync.v rtl/top/write_crossing.v; synth_ecp5 -nowidelut -top crossing_probe -json $out/$name/probe.json" \
-        && nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf rtl/top/tb/crossing_probe.lpf --placer static --seed 1 \
+    yosys -q -l "$out/$name/synth.log" -p "read_verilog $*; synth_ecp5 -nowidelut -top $top -json $out/$name/probe.json" \
+        && nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf "$lpf" --placer static --seed 1 \
              --json "$out/$name/probe.json" --write "$out/$name/routed.json" --report "$out/$name/report.json" \
              --detailed-timing-report -l "$out/$name/pnr.log" > /dev/null 2>&1
+}
+probe() {
+    local name=$1; shift
+    route "$name" crossing_probe rtl/top/tb/crossing_probe.lpf "$*" rtl/top/tb/crossing_probe.v rtl/top/sync_bit.v \
+        rtl/top/reset_sync.v rtl/top/config_sync.v rtl/top/pulse_sync.v rtl/top/write_crossing.v
 }
 crossings() {
     python3 flow/crossings.py --routed "$1/routed.json" --report "$1/report.json" --log "$1/pnr.log" --rules "$2" > "$3" 2>&1
@@ -185,6 +190,40 @@ if want crossings; then
         fi
     else
         fail "gated probe design did not route, see $out/gated/pnr.log"
+    fi
+
+    # two launch clocks into one capture clock, a held word of both and a synchronizer
+    echo "crossing checker, two launch clocks"
+    cases=tests/cases/crossings
+    if route mixed mixed_launch $cases/mixed_launch.lpf $cases/mixed_launch.v; then
+        if crossings "$out/mixed" $cases/mixed_launch.rules "$out/crossings_mixed.log"; then
+            pass "crossings.py accepts a held word whose rule names both launch clocks: $(tail -1 "$out/crossings_mixed.log")"
+        else
+            fail "crossings.py rejects a held word whose rule names both launch clocks, see $out/crossings_mixed.log"
+        fi
+        sed 's/clk_a,clk_b/clk_a/' $cases/mixed_launch.rules > "$out/partial.rules"
+        if cmp -s $cases/mixed_launch.rules "$out/partial.rules"; then
+            fail "planted rule naming only clk_a did not apply"
+        elif crossings "$out/mixed" "$out/partial.rules" "$out/crossings_partial.log"; then
+            fail "crossings.py passes a held word whose rule names only one of its two launch clocks"
+        elif grep -q "leaves out posedge .*clk_b" "$out/crossings_partial.log"; then
+            pass "crossings.py fails on a rule that leaves out a launch clock: $(grep -c 'leaves out' "$out/crossings_partial.log") inputs"
+        else
+            fail "crossings.py fails on the rule naming only clk_a, but not for the clock left out, see $out/crossings_partial.log"
+        fi
+    else
+        fail "mixed-launch design did not route, see $out/mixed/pnr.log"
+    fi
+    if route gated_meta mixed_launch $cases/mixed_launch.lpf -DGATED_META $cases/mixed_launch.v; then
+        if crossings "$out/gated_meta" $cases/mixed_launch.rules "$out/crossings_gated_meta.log"; then
+            fail "crossings.py passes a synchronizer fed by a LUT of two clocks"
+        elif grep -q "meta_TRELLIS_FF_Q.* first stage is driven by TRELLIS_COMB" "$out/crossings_gated_meta.log"; then
+            pass "crossings.py fails on a synchronizer fed by a LUT of two clocks"
+        else
+            fail "crossings.py fails on the gated synchronizer, but not for its LUT, see $out/crossings_gated_meta.log"
+        fi
+    else
+        fail "gated synchronizer design did not route, see $out/gated_meta/pnr.log"
     fi
 fi
 

@@ -21,6 +21,12 @@ top-lint:
 top-registers:
 	@bash flow/top_test.sh registers
 
+top-pins:
+	@bash flow/top_test.sh pins
+
+top-checkers:
+	@bash flow/top_test.sh crossings
+
 # tie-offs for core units not in rtl/ yet, never committed
 top-stubs:
 	@python3 flow/stubs.py --out $(TOP_BUILD)/stubs

@@ -158,9 +158,11 @@ whose every state code is used.
 | File | Lines | Reason |
 |---|---|---|
 | rtl/fit/fit_unit.v | 39 to 48 | constant function of a localparam, evaluated when the design is elaborated |
-| rtl/fit/fit_constant_ebr.v | 68 to 69 | model of an undefined read of a half written in the same cycle, which the fitter never issues |
+| rtl/fit/fit_constant_ebr.v | 68 to 69 | model of an undefined read of a half written in the same cycle (left out in these runs only, see below) |
 | rtl/fit/fit_ebr.v | whole file | DP16KD wrapper, instanced only under `ifdef SYNTHESIS |
 | encode_8b10b.v, layer_link.v, track_link.v, host_ddr_in.v, host_ddr_out.v, spy_capture.v, spy_unit.v | whole files | continuous assignments and instances only |
+
+The lines of `rtl/fit/fit_constant_ebr.v` were left out on the grounds that the fitter never reads a word in the cycle in which it is written. That is not so: the fitter reads constants while the host may write them, and nothing holds the write off. The waiver has been taken out of `flow/coverage.py`, so the next run counts the two lines. No run has been made since, and the fit testbench's constant-write case rewrites only a set that no combination in flight reads, so they are expected to show as uncovered (fit 403 of 405 lines, 99.5 %).
 
 The waivers are in `flow/coverage.py` and match the text of the first and
 last line, so a waiver whose lines are gone fails the target.
