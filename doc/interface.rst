@@ -118,8 +118,8 @@ Register map
 
 Registers are 32 bits wide. Unused bits read as zero and are ignored on
 write. Every address that the tables do not list ends with status 3. The
-fallback image has the same map, and every register of the datapath and the
-spy ends with status 3 there.
+fallback image has the same map, and the registers that :doc:`specification`
+lists under Fallback image end with status 3 there.
 
 Control and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,7 +174,8 @@ Address             Name                      Content
 0x000060            SELF_PHASINGS             times the counter phased itself
 0x000080 + 4i       LANE_ERRORS[i]            frames with bad_lanes bit i, i = 0 to 11
 0x0000C0 + 4i       LANE_RETRAINS[i]          alignment losses of lane i, i = 0 to 11, and of
-                                              the sync lane at i = 12
+                                              the sync lane at i = 12. A link reset is not
+                                              counted.
 0x000100 + 4i       LANE_TAPS[i]              bits 6:0 DELAYF tap of lane i, bit 8 aligned,
                                               i = 0 to 12
 ==================  ========================  =================================================
@@ -281,9 +282,9 @@ and nothing is written, in these cases:
 * CONFIRM runs in the fallback, finds no valid verified marker or no attempt,
   or finds the confirm marker not erased.
 * LOAD_TABLES runs in the fallback.
-* The code is not 1 to 8, or the unit is busy with a command, its start-up or
-  a table load. Bit 3 is then set as well, and you write the command again
-  once bit 0 has cleared.
+* The code is not 1 to 8.
+* The unit is busy with a command, its start-up or a table load. Bit 3 is
+  then set as well, and you write the command again once bit 0 has cleared.
 
 A failed CRC check, read-back or busy wait sets the failed bit. The start-up
 reports in FLASH_STATUS too, with code 0 for a busy wait that timed out, a
@@ -342,8 +343,9 @@ Address                        Type  Content
 =============================  ====  ============================================================
 
 Pattern indices from 0 to 14,335 are valid. The windows are write-only, and a
-read ends with status 3. A write to a window while the core is in reset ends
-with status 1.
+read ends with status 3. A high half or a constant written while the core is
+in reset ends with status 1 and never executes. A low half is held on the host
+clock until its high half, so it ends with status 0 then too.
 
 Where requests meet
 -------------------
@@ -362,17 +364,23 @@ resource.
        frame still goes out at its slot with a correct header and CRC. Events swept wholly
        before or after use the old or the new pattern. Upload the bank between runs.
    * - Constant write while events are fitted
-     - A combination whose set is read after the write lands uses the new value, so an
-       event fitted across the write can mix old and new constants. Upload between runs.
+     - The event fitted across the write has undefined tracks. A combination whose set is
+       read after the write lands uses the new value, and one that reads a constant in the
+       cycle in which it is written gets an undefined value for it, as the block RAM gives.
+       Upload between runs.
    * - Configuration write while events flow
      - The value reaches its unit within a few cycles of that unit's clock, not at an
        event boundary, and the events in flight may be processed with either value. A new
-       LATENCY moves the slot at once. Change them between runs, then write RUN_START.
+       LATENCY moves the slot at once, and the character grid of the track lanes with it,
+       which breaks at most one idle character on each lane, as phasing does, or the frame
+       on the lanes when the new slot falls inside it. Change them between runs, then
+       write RUN_START.
    * - Counter read while it counts
      - The read counts every event whose pulse reached the host clock before the read
        was taken, so an event that arrives with the read is counted by this read or the
-       next. A counter never reads torn. SPY_SKIPPED and the host port counters behave
-       the same.
+       next. A frame counts when the framer takes its header, about 13 link cycles before
+       its first character leaves the pins. A counter never reads torn. SPY_SKIPPED and
+       the host port counters behave the same.
    * - CLEAR_COUNTERS while a counter counts
      - The clear wins, and the event is not counted.
    * - CONTROL bits written together
@@ -383,10 +391,11 @@ resource.
      - No change when the next boundary agrees with the counter, otherwise the counter
        drops its phase and phases on the boundary after it.
    * - Register access during a reset of its unit
-     - A bank or constant window write during a core reset, and a spy access other than
-       SPY_CONTROL and SPY_SELECT during an sdram reset, end with status 1 and never
-       execute later. SPY_CONTROL written during a core reset ends with status 0, and the
-       capture rule starts with the new value when the reset ends.
+     - A bank high half or a constant written during a core reset, and a spy access other
+       than SPY_CONTROL and SPY_SELECT during an sdram reset, end with status 1 and never
+       execute later. A bank low half is held on the host clock until its high half and
+       ends with status 0. SPY_CONTROL written during a core reset ends with status 0,
+       and the capture rule starts with the new value when the reset ends.
    * - Configuration write while its unit is in reset
      - LATENCY, CHI2_CUT_6, CHI2_CUT_5, DUP_SHARE and SKEW_WINDOW are held on the host
        clock, so the write ends with status 0 and reads back at once. The core or link

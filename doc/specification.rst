@@ -59,9 +59,10 @@ events and starts output frames. It has a phased flag (STATUS bit 0).
   SELF_PHASED.
 * While phased, every later sync boundary is only compared with the counter.
   A boundary at another cycle, a boundary with another event number, or no
-  boundary within the period sets sync_err in the frame of the event that
-  starts at that counter boundary, and SYNC_ERRORS counts the event. The
-  counter keeps its phase and the output keeps its slot.
+  boundary within the period sets sync_err in the frame of the event of the
+  counter period in which the boundary is missing or off the counter, and
+  SYNC_ERRORS counts the event. The counter keeps its phase and the output
+  keeps its slot.
 * A link_right reset clears the phased flag. While it is clear, no event
   closes, no stub is accepted and the track lanes send only K28.5. This rule
   keeps a reset from restarting the counter at an arbitrary phase, which
@@ -89,10 +90,15 @@ Skew window and event acceptance
 
 A data lane frame belongs to the event whose counter boundary its header
 (K27.7) falls on within SKEW_WINDOW link cycles either way (default 16, which
-is 128 ns or 6.4 characters). The left-side lanes see the boundary through a
-synchronizer from link_right, and the fixed delay of that crossing is part of
-the window. A lane is bad for an event, and its bit is set in bad_lanes, when
-any of these holds:
+is 128 ns or 6.4 characters), measured at the pins from the sync lane's K28.1.
+The accepted range is 2 × SKEW_WINDOW + 1 link cycles long. On the right side
+it covers −SKEW_WINDOW to +SKEW_WINDOW and reaches less than one link cycle
+past either end, because every lane delivers its characters on the 4-bit word
+grid of its side. The lanes' DELAYF settings can move it by up to 0.4 link
+cycles (3.15 ns) more. The left-side lanes see the boundary through a
+synchronizer from link_right. Its fixed delay is taken out, and its variable
+part moves their range up to one link cycle earlier still. A lane is bad for
+an event, and its bit is set in bad_lanes, when any of these holds:
 
 * the lane was not aligned when the event's window opened,
 * no header arrived inside the window, or two did,
@@ -302,8 +308,10 @@ Latency and cycle budget
 
 The latency L is the time from the end of an event's trailer, which is a
 period boundary, to the first character of its frame on the track lanes. L is
-constant and equal to LATENCY link cycles. The limit of the specification is
-L ≤ 8 µs (1,000 link cycles). The default is 813 link cycles (6.504 µs) at
+constant, LATENCY link cycles plus a fixed offset of under one link cycle at
+the pins that the sync lane's phase sets, so LATENCY 1,000 can be just over
+8 µs. The limit of the specification is L ≤ 8 µs, and the largest LATENCY
+that meets it is 999 (7.992 µs). The default is 813 link cycles (6.504 µs) at
 grade 8.
 
 Budget at grade 8 and grade 7
@@ -864,11 +872,13 @@ Fallback image
 The fallback image is built from the same source as the operational image
 with the top-level parameter OPERATIONAL set to 0. It contains the clocks, the
 host port, the flash unit and the register file. It has no datapath and no
-spy, and its track lanes are held idle. Its register map is the operational
-image's, and every datapath and spy register ends with status 3. ``make
-full`` builds both images, and the fallback bitstream is packed with
-``ecppack --bootaddr 0x400000`` so that its PROGRAMN pulse loads the
-operational slot. The operational bitstream is packed without
+spy, and both track lanes hold a static level. Its register map is the
+operational image's. CONTROL, LATENCY to SKEW_WINDOW, every counter and lane
+register, the spy registers and the windows end with status 3, while ID,
+VERSION, STATUS, SCRATCH and the flash and host port registers work as in the
+operational image. ``make full`` builds both images, and the fallback
+bitstream is packed with ``ecppack --bootaddr 0x400000`` so that its PROGRAMN
+pulse loads the operational slot. The operational bitstream is packed without
 ``--bootaddr``.
 
 ``flow/flash_image.py`` assembles the 16 MB flash image from the two
@@ -974,7 +984,8 @@ word, and the unit is busy for all of it.
 Start-up
 ~~~~~~~~
 
-Both images run the same steps before their host port answers:
+Both images run the same steps at start-up, and their host port answers from
+step 3 on:
 
 1. The unit reads the status register until a program or erase that a reset
    cut has finished, for at most 3 s. It then sets the quad enable bit when
@@ -985,7 +996,8 @@ Both images run the same steps before their host port answers:
    an invalid factory sector has these addresses, so connect such a board to
    the host on its own.
 3. It advances the configuration count and raises identity_valid.
-4. It reads the boot record into BOOT_STATUS.
+4. It reads the boot record into BOOT_STATUS, which holds the record once
+   FLASH_STATUS bit 0 has cleared after start-up.
 5. The operational image loads the tables once the core runs (Table
    loading), and the fallback starts its 10 s wait. A request that arrives after identity_valid has risen but before the
    wait has started keeps the fallback too.
@@ -1051,8 +1063,10 @@ are clear and then checks bit 5.
 Resets during a flash write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A host-domain reset stops the unit at once. CS# goes high and CCLK and the
-data pins are released, which the flash sees as a controller that stopped.
+A host-domain reset stops the unit at the first host clock edge of the reset.
+CS# goes high and CCLK and the data pins are released at that edge, so while
+the oscillator is stopped a CS# that was low stays low, with CCLK still, until
+the clock returns. The flash sees a controller that stopped either way.
 A page program whose data ended at a byte boundary programs the bytes that
 arrived, a command cut inside a byte or inside its address is ignored, and a
 program or erase that was already running completes in the flash. The start-up

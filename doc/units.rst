@@ -254,3 +254,14 @@ frame_word_last                in      the trailer word of the frame
 
 The frame words are those of the output frame in :doc:`formats` as the framer
 sends them, with the reset, sync_err and late flags and the CRC in place.
+
+Modules outside the images
+--------------------------
+
+``encode_8b10b`` and ``link_clock`` are delivered in ``rtl/link`` for the link
+testbenches and are instantiated by neither image.
+
+* ``encode_8b10b`` gives ``code[9]`` as bit a, which is sent first, and takes
+  rd_in and gives rd_out as 1 for RD+.
+* ``link_clock``'s locked is clocked by the reference, so it keeps its value
+  while the reference is stopped, when both clocks stop too.

@@ -12,6 +12,8 @@ The fit unit takes the combinations of an event at up to one per cycle, fits eac
 | `fit_writer` | queue of ended events, track word RAM, header and track words |
 | `fit_constant_ebr`, `fit_track_ram`, `fit_ebr`, `fit_multiplier` | DP16KD and MULT18X18D with their output registers |
 
+`fit_ebr` gives read data two cycles after the address, and an undefined word for a read of the word written in the same cycle.
+
 Combinations are dealt round-robin in arrival order, so a fitter gets at most one every four cycles. Each fitter reads a third of a constant set per cycle, phase p holding parameter row p and constraint rows 4 + 2p and 5 + 2p, so phases 0 and 1 use φ and phases 2 and 3 use z. A phase needs 21 constants, which 11 RAMs of 512 × 36 deliver in one read at address 4·set + p. The 18 coefficient multipliers serve every phase and the two square multipliers take the two constraints of a phase, so a fitter has 20 multipliers and a combination uses 80 multiplications. The specification allows 24 per fitter. The four that are not needed are not instantiated.
 
 A fitter's result follows its start by 20 cycles. The products and the squares are registered in the fabric before their adders, because a multiplier can be placed far from its adder, the coefficient multipliers near their constant RAMs. Each fitter compares its χ² with both cuts, and the unit picks the flag that the mask calls for. The stubs, mask and event ends travel beside the fitters in a delay line, so results leave in combination order.
