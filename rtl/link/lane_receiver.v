@@ -77,6 +77,7 @@ module lane_receiver (
     reg [7:0]  high_byte;
     reg [7:0]  count;
     reg        stubs_open, bad;
+    reg        header_taken;
 
     // The queue takes a stub in the cycle after its last byte, and the next
     // byte is at least two cycles away. Only bit 32 of an end marker is read.
@@ -90,13 +91,20 @@ module lane_receiver (
         overdue <= deadline && frame_tag == deadline_tag;
     wire abort = in_frame && !char_valid && (flush || !aligned || overdue);
 
+    // A second header in the window makes the event bad and opens no frame,
+    // so the lane writes one end marker per event.
+    wire second_header = header_taken && window_open;
+
     always @(posedge clk) begin
         header_valid <= 1'b0;
         stub_write <= 1'b0;
         frame_done <= 1'b0;
+        if (!window_open || flush)
+            header_taken <= 1'b0;
         if (rst) begin
             state <= IDLE;
             stubs_open <= 1'b0;
+            header_taken <= 1'b0;
             bad <= 1'b0;
             frame_tag <= 2'd0;
             done_tag <= 2'd0;
@@ -117,7 +125,7 @@ module lane_receiver (
             end
         end else if (char_valid && header_char) begin
             // a header ends any open frame, which is then bad
-            if (in_frame) begin
+            if (in_frame || second_header) begin
                 frame_done <= 1'b1;
                 frame_bad <= 1'b1;
                 done_tag <= frame_tag;
@@ -127,11 +135,13 @@ module lane_receiver (
                     stubs_open <= 1'b0;
                 end
             end
-            if (accept && !flush && window_open) begin
+            if (accept && !flush && window_open && !header_taken) begin
                 state <= NUMBER_HIGH;
                 frame_tag <= window_event[1:0];
                 header_valid <= 1'b1;
                 header_tag <= window_event[1:0];
+                header_taken <= 1'b1;
+                stubs_open <= 1'b1;
                 crc <= 16'hFFFF;
                 bad <= 1'b0;
                 stub_count <= 6'd0;
@@ -155,12 +165,12 @@ module lane_receiver (
                     if (char_k || !number_high || char_data != window_event[7:0])
                         bad <= 1'b1;
                     state <= STUBS;
-                    stubs_open <= 1'b1;
                 end
 
-                // stub k starts at a fixed position, so K28.5 there ends the stubs
+                // Stub k starts at a fixed position, so K28.5 there ends the
+                // stubs. A code error ends them too, and drops the stub it is in.
                 STUBS: begin
-                    if (char_k) begin
+                    if (char_k || char_error) begin
                         stub_write <= 1'b1;
                         stub_end <= 1'b1;
                         stubs_open <= 1'b0;

@@ -27,6 +27,10 @@ module sync_link (
     localparam PERIOD = 625;
     localparam K28_1 = 8'h3C;
 
+    // A boundary counts only once its number has arrived, which is by cycle 6
+    // for an on-time K28.1, so the period's boundary is checked in cycle 8.
+    localparam [9:0] BOUNDARY_CHECK = 10'd8;
+
     // lane
     wire [3:0] bits;
     wire       char_valid, char_k, char_error;
@@ -132,9 +136,9 @@ module sync_link (
                     status_error <= period_error;
                     period_error <= 1'b0;
                 end
-                if (count == 10'd2 && !boundary_ok)
+                if (count == BOUNDARY_CHECK && !boundary_ok)
                     period_error <= 1'b1;
-                if (count == 10'd3)
+                if (count == BOUNDARY_CHECK + 10'd1)
                     boundary_ok <= 1'b0;
             end
 
@@ -145,9 +149,7 @@ module sync_link (
                 since_boundary <= 10'd1;
                 boundary_count <= count;
                 expected_event <= count == PERIOD - 1 ? tick_event + 16'd1 : tick_event;
-                if (phased && boundary_on_time)
-                    boundary_ok <= 1'b1;
-                else if (phased)
+                if (phased && !boundary_on_time)
                     period_error <= 1'b1;
             end else if (char_valid && number_bytes == 2'd1) begin
                 number_high <= char_data;
@@ -156,8 +158,10 @@ module sync_link (
                 number_bytes <= 2'd0;
             end
 
-            // check the number, or phase the counter on it
+            // check the boundary and its number, or phase the counter on it
             if (number_done) begin
+                if (phased && on_time)
+                    boundary_ok <= 1'b1;
                 if (phased && on_time && number != expected_event)
                     period_error <= 1'b1;
                 if (armed) begin
