@@ -38,41 +38,59 @@ module layer_merge #(
     // Hold the window edges in registers beside the merge. The setting comes
     // from one register for every layer of a side, so without them its adders
     // and the window compare ended up shared and far from the lanes.
-    (* keep *) reg [9:0] window, window_after, window_high;
+    (* keep *) reg [9:0] window, window_high;
     always @(posedge clk_link) begin
-        window       <= {4'd0, cfg_skew_window};
-        window_after <= {4'd0, cfg_skew_window} + 10'd1;
-        window_high  <= PERIOD - {4'd0, cfg_skew_window};
+        window      <= {4'd0, cfg_skew_window};
+        window_high <= PERIOD - {4'd0, cfg_skew_window};
     end
 
-    // period position, counted from the estimated boundary
+    // Period position, counted from the estimated boundary. It wraps by
+    // itself and each tick loads it again with the same value. The left
+    // side's tick comes four cycles after the boundary, so its windows up to
+    // that tick rest on the wrap alone.
     reg  [9:0]  position;
     reg  [1:0]  current_tag;
+    reg         period_end, check_due, window_held;
+
+    wire [9:0]  position_next = rst_link || !phased ? 10'd1023
+                              : tick ? TICK_POSITION
+                              : !tick_seen ? 10'd1023
+                              : period_end ? 10'd0 : position + 10'd1;
+
+    // decode the last position a cycle early, off the window path
+    always @(posedge clk_link)
+        period_end <= position_next == PERIOD - 1;
 
     always @(posedge clk_link) begin
+        position <= position_next;
         if (rst_link || !phased) begin
-            position <= 10'd1023;
             tick_seen <= 1'b0;
             current_tag <= 2'd0;
         end else if (tick) begin
-            position <= TICK_LAG;
             tick_seen <= 1'b1;
             current_tag <= tick_event[1:0];
-        end else if (position != 10'd1023)
-            position <= position + 10'd1;
+        end else if (period_end)
+            current_tag <= current_tag + 2'd1;
     end
+
+    // Check the lanes once per event, in the first cycle after its window.
+    // The check is armed at the boundary or the first tick, and the window
+    // after the boundary stays shut once it has run. A window written during
+    // a run thus cannot skip the check or let in a header after it, whose
+    // stubs would go to the next event.
+    wire check_next = rst_link || !phased ? 1'b0
+                    : period_end || (tick && !tick_seen) || (check_due && window_held);
+    wire lane_check = check_due && !window_held;
+    always @(posedge clk_link)
+        check_due <= check_next;
 
     // Header window of both lanes and the event a header taken now belongs
     // to. The event steps in the middle of the period, outside every window,
     // so the lanes check the number bytes against a value that holds still.
     // Register the window flag, computed from the position of the next cycle,
     // so the lanes of the layer see a flop and not the compare.
-    wire [9:0] position_next = rst_link || !phased ? 10'd1023
-                             : tick ? TICK_POSITION
-                             : position != 10'd1023 ? position + 10'd1 : position;
-    reg window_held;
     always @(posedge clk_link)
-        window_held <= position_next <= window || position_next >= window_high;
+        window_held <= (position_next <= window && check_next) || position_next >= window_high;
     assign window_open = window_held;
 
     always @(posedge clk_link) begin
@@ -157,7 +175,7 @@ module layer_merge #(
         open_event = !merging || tag == merge_tag || tag == merge_tag + 2'd1;
     endfunction
 
-    // the current event is checked long after its tick, so a cycle late is fine
+    // the current event steps at least a cycle before its check
     reg current_open;
     always @(posedge clk_link)
         current_open <= open_event(current_tag);
@@ -197,7 +215,7 @@ module layer_merge #(
                     finished[frame_tag[2 * p]][p] <= 1'b1;
                     if (frame_bad[p]) bad[frame_tag[2 * p]][p] <= 1'b1;
                 end
-                if (position == window_after && !present[current_tag[0]][p]
+                if (lane_check && !present[current_tag[0]][p]
                     && !header_valid[p] && current_open)
                     absent[current_tag[0]][p] <= 1'b1;
             end
