@@ -40,6 +40,8 @@ for seed in "${seeds[@]}"; do
     dir=$out/seed$seed
     echo "full: seed $seed, $(tail -1 "$out/pnr$seed.out")"
     grep -q "^rc=0 " "$out/pnr$seed.out" || status=1
+    python3 flow/routed_nets.py "$dir/routed.json" > "$dir/routed_nets.txt" 2>&1 || status=1
+    echo "  $(tail -1 "$dir/routed_nets.txt")"
     python3 flow/full_report.py --link-phase "$dir" > "$dir/summary.txt" 2>&1 || status=1
     cat "$dir/summary.txt"
     if [ -f "$dir/routed.json" ]; then
@@ -55,6 +57,8 @@ done
 # fallback image
 echo "full: fallback, $(tail -1 "$out/fallback.out")"
 grep -q "^rc=0 " "$out/fallback.out" || status=1
+python3 flow/routed_nets.py "$out/fallback/routed.json" > "$out/fallback/routed_nets.txt" 2>&1 || status=1
+echo "  $(tail -1 "$out/fallback/routed_nets.txt")"
 python3 flow/full_report.py "$out/fallback" > "$out/fallback/summary.txt" 2>&1 || status=1
 cat "$out/fallback/summary.txt"
 python3 flow/crossings.py --routed "$out/fallback/routed.json" --report "$out/fallback/report.json" --log "$out/fallback/pnr.log" \

@@ -152,6 +152,18 @@ if want crossings; then
         else
             pass "crossings.py fails on an unparsed log line"
         fi
+        if python3 flow/routed_nets.py "$out/good/routed.json" > "$out/routed_good.log" 2>&1; then
+            pass "routed_nets.py accepts the probe: $(tail -1 "$out/routed_good.log")"
+        else
+            fail "routed_nets.py rejects the probe, see $out/routed_good.log"
+        fi
+        python3 -c "import json,sys; d=json.load(open(sys.argv[1])); m=next(iter(d['modules'].values())); n=max(m['netnames'], key=lambda k: len(m['netnames'][k]['attributes'].get('ROUTING', ''))); m['netnames'][n]['attributes']['ROUTING']=' '; json.dump(d, open(sys.argv[2], 'w'))" \
+            "$out/good/routed.json" "$out/routed_cut.json"
+        if python3 flow/routed_nets.py "$out/routed_cut.json" > "$out/routed_cut.log" 2>&1; then
+            fail "routed_nets.py passes a net with its routing taken out"
+        else
+            pass "routed_nets.py fails on a net with its routing taken out: $(grep -m1 FAIL "$out/routed_cut.log" | sed 's/^ *//')"
+        fi
         if python3 flow/full_report.py "$out/good" > "$out/report_good.log" 2>&1; then
             pass "full_report.py reads the probe: $(tail -1 "$out/report_good.log")"
         else

@@ -39,6 +39,8 @@ module clock_reset (
     wire eclk_right_pll;
     wire clk_probe_left;
     wire clk_probe_right;
+    wire probe_left_pll;
+    wire probe_right_pll;
     wire sdram_pin_pll;
 
     // Host PLL, 25 MHz to 125 MHz host and 100 MHz SDRAM, VCO 500 MHz. The sites of all three PLLs
@@ -99,7 +101,13 @@ module clock_reset (
         .ENCLKOS3     (1'b0)
     );
 
-    assign clk_sdram_pin = sdram_pin_pll;
+    // Buffer the small clocks here. nextpnr-ecp5 gives fabric-capable global networks 0 to 7 to
+    // its own buffers before these, and a promoted clock that finds none left stays unrouted.
+    DCCA sdram_pin_buffer (
+        .CLKI (sdram_pin_pll),
+        .CE   (1'b1),
+        .CLKO (clk_sdram_pin)
+    );
 
     // Left PLL, 125 MHz reference to 150 MHz core, 250 MHz left edge clock and the 125 MHz probe,
     // VCO 750 MHz. It feeds back from the probe, so the probe edge sits on the reference edge
@@ -137,10 +145,10 @@ module clock_reset (
         .CLKOS2_FPHASE    (6)
     ) left_pll (
         .CLKI         (ref_clk),
-        .CLKFB        (clk_probe_left),
+        .CLKFB        (probe_left_pll),
         .CLKOP        (clk_core),
         .CLKOS        (eclk_left_pll),
-        .CLKOS2       (clk_probe_left),
+        .CLKOS2       (probe_left_pll),
         .CLKOS3       (),
         .LOCK         (left_lock),
         .INTLOCK      (),
@@ -189,9 +197,9 @@ module clock_reset (
         .CLKOS_FPHASE     (6)
     ) right_pll (
         .CLKI         (ref_clk),
-        .CLKFB        (clk_probe_right),
+        .CLKFB        (probe_right_pll),
         .CLKOP        (eclk_right_pll),
-        .CLKOS        (clk_probe_right),
+        .CLKOS        (probe_right_pll),
         .CLKOS2       (),
         .CLKOS3       (),
         .LOCK         (right_lock),
@@ -210,6 +218,19 @@ module clock_reset (
         .ENCLKOS      (1'b0),
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0)
+    );
+
+    // probe clock buffers, fed back from before the buffer
+    DCCA probe_left_buffer (
+        .CLKI (probe_left_pll),
+        .CE   (1'b1),
+        .CLKO (clk_probe_left)
+    );
+
+    DCCA probe_right_buffer (
+        .CLKI (probe_right_pll),
+        .CE   (1'b1),
+        .CLKO (clk_probe_right)
     );
 
     /* verilator lint_on PINCONNECTEMPTY */

@@ -235,6 +235,15 @@ module l1tf_top #(
         .spy_status            (spy_status)
     );
 
+    // receive clock buffer, ahead of nextpnr's own buffers for the same reason as in clock_reset
+    wire rgmii_receive_clock;
+
+    DCCA rgmii_receive_buffer (
+        .CLKI (rgmii_rx_clk),
+        .CE   (1'b1),
+        .CLKO (rgmii_receive_clock)
+    );
+
     // host port
     wire        identity_valid, count_request, count_done, host_request;
     wire [47:0] mac_address;
@@ -247,7 +256,7 @@ module l1tf_top #(
     ) host (
         .clk_host            (clk_host),
         .rst_host            (rst_host),
-        .rgmii_rx_clk        (rgmii_rx_clk),
+        .rgmii_rx_clk        (rgmii_receive_clock),
         .rgmii_rxd           (rgmii_rxd),
         .rgmii_rx_ctl        (rgmii_rx_ctl),
         .rgmii_tx_clk        (rgmii_tx_clk),
