@@ -91,14 +91,15 @@ Skew window and event acceptance
 A data lane frame belongs to the event whose counter boundary its header
 (K27.7) falls on within SKEW_WINDOW link cycles either way (default 16, which
 is 128 ns or 6.4 characters), measured at the pins from the sync lane's K28.1.
+Every value from 0 to 63 is valid, written at configuration or during a run.
 The accepted range is 2 × SKEW_WINDOW + 1 link cycles long. On the right side
-it covers −SKEW_WINDOW to +SKEW_WINDOW and reaches less than one link cycle
-past either end, because every lane delivers its characters on the 4-bit word
-grid of its side. The lanes' DELAYF settings can move it by up to 0.4 link
-cycles (3.15 ns) more. The left-side lanes see the boundary through a
-synchronizer from link_right. Its fixed delay is taken out, and its variable
-part moves their range up to one link cycle earlier still. A lane is bad for
-an event, and its bit is set in bad_lanes, when any of these holds:
+it is −SKEW_WINDOW to +SKEW_WINDOW, shifted as a whole by less than one link
+cycle either way, because each lane delivers its characters on the 4-bit word
+grid that its own DELAYF setting gives. The left-side lanes see the boundary
+through a synchronizer from link_right. Its fixed delay is taken out, and the
+rest shifts their range by less than two link cycles earlier or one link cycle
+later. A lane is bad for an event, and its bit is set in bad_lanes, when any
+of these holds:
 
 * the lane was not aligned when the event's window opened,
 * no header arrived inside the window, or two did,

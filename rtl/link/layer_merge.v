@@ -141,6 +141,15 @@ module layer_merge #(
         end
     endgenerate
 
+    // Hold the close of the current period's event until the middle of the
+    // period. A layer whose lanes are all absent could otherwise send its end
+    // word a cycle or two after another layer's end word of the previous
+    // event, whose trailer ended at the edge of the window, and the stub path
+    // closes an event early when a second end word waits.
+    reg second_half;
+    always @(posedge clk_link)
+        second_half <= position_next >= PERIOD / 2 && position_next <= PERIOD - 1;
+
     // lane status per event parity
     reg [1:0] present [0:1];
     reg [1:0] absent [0:1];
@@ -154,7 +163,9 @@ module layer_merge #(
     wire        parity = merge_event[0];
     wire [1:0]  lane_skip = stubs_done | absent[parity];
     wire [1:0]  lane_closed = finished[parity] | absent[parity];
-    wire        close = merging && lane_skip == 2'b11 && lane_closed == 2'b11;
+    wire [1:0]  merge_tag = merge_event[1:0];
+    wire        close_held = merge_tag == current_tag && !second_half;
+    wire        close = merging && lane_skip == 2'b11 && lane_closed == 2'b11 && !close_held;
     wire        ready = merging && !close && !lane_skip[turn] && present[parity][turn]
                         && !queue_empty[turn];
     wire        head_end = queue_head[turn][32];
@@ -167,8 +178,6 @@ module layer_merge #(
 
     reg         fifo_write, write_open;
     reg  [32:0] fifo_word;
-
-    wire [1:0] merge_tag = merge_event[1:0];
 
     function open_event;
         input [1:0] tag;
