@@ -372,7 +372,9 @@ File               Content
 =================  =========================================================
 config.txt         ``NAME value`` lines for the configuration inputs
 lanes.txt          per period, 13 lines (data lanes 0 to 11, then sync) of
-                   250 characters, space separated, three digits each
+                   250 characters, space separated, three digits each,
+                   ``200`` for an invalid 10-bit symbol of neutral
+                   disparity, which is received as a code error
 events.txt         per event, ``event E`` then ``layer l n`` and n stub words
 roads.txt          per event, ``event E fired F kept K`` then K lines
                    ``rank index word mask``

@@ -6,6 +6,9 @@ K28_1 = 0x13C
 K27_7 = 0x1FB
 K29_7 = 0x1FD
 CONTROL_CHARACTERS = (K28_5, K28_1, K27_7, K29_7)
+# An invalid 10-bit symbol of neutral disparity, written 200 in lanes.txt. The receiver sees a
+# code error, as for a character that failed to decode (None).
+INVALID = 0x200
 
 CHARACTERS_PER_PERIOD = 250
 MAX_LANE_STUBS = 60
@@ -435,7 +438,7 @@ def parse_lane_frame(characters):
 
     Returns a dict with header (K27.7 at position 0), event, stubs (as received), count,
     crc, crc_ok, count_ok and errors (a list of strings, empty for a good frame).
-    Characters that failed to decode are None.
+    Characters that failed to decode are None or INVALID.
     """
     result = dict(header=False, event=None, stubs=[], count=None, crc=None, crc_ok=False,
                   count_ok=False, errors=[])
@@ -443,7 +446,7 @@ def parse_lane_frame(characters):
         result["errors"].append("no header")
         return result
     result["header"] = True
-    if any(c is None for c in characters):
+    if any(c is None or c == INVALID for c in characters):
         result["errors"].append("code error")
     if any(c is None or c >> 8 for c in characters[1:3]):
         result["errors"].append("bad event number")
@@ -552,6 +555,6 @@ def character_text(character):
 
 def parse_character_text(text):
     value = int(text, 16)
-    if not 0 <= value < 0x200:
+    if not 0 <= value < 0x200 and value != INVALID:
         raise ValueError(f"character out of range: {text}")
     return value

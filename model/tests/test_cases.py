@@ -127,5 +127,5 @@ def test_expected_frames_match(name):
 @pytest.mark.parametrize("name", NAMES)
 def test_config_in_range(name):
     config = reference.read_config(CASES / name / "config.txt")
-    assert 0 < config["LATENCY"] < 4096 and 0 < config["DUP_SHARE"] < 8 and 0 < config["SKEW_WINDOW"] < 64
+    assert 0 < config["LATENCY"] < 4096 and 0 < config["DUP_SHARE"] < 8 and 0 <= config["SKEW_WINDOW"] < 64
     assert 0 <= config["CHI2_CUT_6"] < (1 << 20) and 0 <= config["CHI2_CUT_5"] < (1 << 20)

@@ -2,6 +2,8 @@
 import binascii
 import random
 
+import pytest
+
 from l1tf import formats
 from test_crc import crc32_mpeg2_from_zlib
 
@@ -40,6 +42,22 @@ def test_sync_frame():
     assert frame[:3] == [K28_1, 0xBE, 0xEF] and frame[3:] == [K28_5] * 247
     assert formats.parse_sync_frame(frame) == 0xBEEF
     assert formats.parse_sync_frame(formats.idle_frame()) is None
+
+
+def test_invalid_symbol_ends_stubs():
+    stubs = [(0x100 + k) << 6 for k in range(6)]
+    frame = formats.build_lane_frame(7, stubs)
+    frame[16] = formats.INVALID
+    parsed = formats.parse_lane_frame(frame)
+    assert parsed["header"] and parsed["stubs"] == stubs[:3]
+    assert "code error" in parsed["errors"]
+    sync = formats.build_sync_frame(0x0C01)
+    sync[1] = formats.INVALID
+    assert formats.parse_sync_frame(sync) is None
+    assert formats.character_text(formats.INVALID) == "200"
+    assert formats.parse_character_text("200") == formats.INVALID
+    with pytest.raises(ValueError):
+        formats.parse_character_text("201")
 
 
 def test_lane_merge_order():

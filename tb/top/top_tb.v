@@ -135,6 +135,10 @@ module top_tb;
             fatal_input("the sync lane cannot be a dead lane");
     end
 
+    // +id_only ends the run once ID and VERSION are read
+    reg id_only;
+    initial id_only = $test$plusargs("id_only");
+
     // clocks: the reference is exact, the board oscillator runs 37 ppm fast
     reg ref_grid = 1'b0, ref_run = 1'b1, osc_clk = 1'b0;
     always #4000 ref_grid = ~ref_grid;
@@ -295,7 +299,7 @@ module top_tb;
             token_value = 0;
             base = 10;
             first = 0;
-            if (token_length[i] > 2 && line[8*token_start[i] -: 8] == "0" &&
+            if (token_length[i] > 2 && line[8*token_start[i] +: 8] == "0" &&
                 (line[8*(token_start[i] - 1) +: 8] == "x" || line[8*(token_start[i] - 1) +: 8] == "X")) begin
                 base = 16;
                 first = 2;
@@ -312,7 +316,7 @@ module top_tb;
 
     // lanes.txt is read a few periods ahead into a ring of four periods
     integer     lanes_file, case_periods, periods_loaded;
-    reg [8:0]   ring [0:4*13*PERIOD_CHARACTERS-1];
+    reg [9:0]   ring [0:4*13*PERIOD_CHARACTERS-1];
     reg [15:0]  period_event [0:MAX_FRAMES-1];
     reg         period_has_boundary [0:MAX_FRAMES-1];
     integer     idle_characters;
@@ -334,8 +338,8 @@ module top_tb;
                     for (k = line_length - 1; k >= -1; k = k - 1) begin
                         c = k >= 0 ? line[8*k +: 8] : " ";
                         if (c == " " || c == 8'h09) begin
-                            if (digits == 3 && position < PERIOD_CHARACTERS && value < 512) begin
-                                ring[base + lane * PERIOD_CHARACTERS + position] = value[8:0];
+                            if (digits == 3 && position < PERIOD_CHARACTERS && value <= 512) begin
+                                ring[base + lane * PERIOD_CHARACTERS + position] = value[9:0];
                                 position = position + 1;
                             end else if (digits != 0) begin
                                 $display("top_tb: lanes.txt period %0d lane %0d character %0d is not three hex digits",
@@ -365,7 +369,8 @@ module top_tb;
                 if (periods_loaded >= MAX_FRAMES)
                     fatal_input("lanes.txt has more periods than TB_MAX_FRAMES");
                 k = base + 12 * PERIOD_CHARACTERS;
-                period_has_boundary[periods_loaded] = ring[k] == 9'h13C && !ring[k + 1][8] && !ring[k + 2][8];
+                period_has_boundary[periods_loaded] = ring[k] == 10'h13C && ring[k + 1][9:8] == 2'b00 &&
+                                                      ring[k + 2][9:8] == 2'b00;
                 if (period_has_boundary[periods_loaded])
                     period_event[periods_loaded] = {ring[k + 1][7:0], ring[k + 2][7:0]};
                 else
@@ -470,6 +475,82 @@ module top_tb;
             if (case_periods < 0 && lane_count[12] >= idle_characters + PERIOD_CHARACTERS * (periods_loaded - 3) + 10)
                 load_period;
         end
+    end
+
+    // Invalid symbols. A character written 200 in lanes.txt has bit 9 set in the ring. Its transmitter
+    // encodes D.0.0 from bits 8:0, which leaves the running disparity as it was, and the symbol sent is
+    // forced to D.1 with the alternate D.x.7 code, which is invalid, neutral and keeps the disparity too.
+    localparam [9:0] INVALID_NEGATIVE = 10'b0111011000, INVALID_POSITIVE = 10'b1000100111;
+    integer invalid_sent = 0, probe_lane = -1, probe_sent = 0;
+
+    function source_invalid;
+        input integer lane;
+        input [31:0]  count;
+        integer index, period;
+        begin
+            index = count - idle_characters - lane_delay[lane];
+            period = index / PERIOD_CHARACTERS;
+            source_invalid = 1'b0;
+            if (idle_characters > 0 && index >= 0 && (case_periods < 0 || period < case_periods))
+                source_invalid = ring[((period % 4) * 13 + lane) * PERIOD_CHARACTERS + index % PERIOD_CHARACTERS][9];
+        end
+    endfunction
+
+    generate
+        for (g = 0; g < 13; g = g + 1) begin : invalid_symbol
+            reg forced = 1'b0;
+
+            // force the symbol for one character, from the count that selects it to the next
+            always @(lane_count[g]) begin
+                if (forced) begin
+                    release input_lane[g].transmitter.symbol;
+                    forced = 1'b0;
+                end
+                if (source_invalid(g, lane_count[g])) begin
+                    if (input_lane[g].transmitter.disparity)
+                        force input_lane[g].transmitter.symbol = INVALID_POSITIVE;
+                    else
+                        force input_lane[g].transmitter.symbol = INVALID_NEGATIVE;
+                    forced = 1'b1;
+                    invalid_sent = invalid_sent + 1;
+                    if (g == probe_lane)
+                        probe_sent = probe_sent + 1;
+                    $display("%t top_tb: lane %0d character %0d of period %0d sent as an invalid symbol", $realtime,
+                             g, (lane_count[g] - idle_characters - lane_delay[g]) % PERIOD_CHARACTERS,
+                             (lane_count[g] - idle_characters - lane_delay[g]) / PERIOD_CHARACTERS);
+                end
+            end
+        end
+    endgenerate
+
+    // A receiver of the testbench watches the lane of the first invalid symbol in the first three
+    // periods, so a symbol that does not reach the pins as a code error fails the run.
+    wire        probe_serial = probe_lane >= 0 ? lane_serial[probe_lane] : 1'b0;
+    wire [8:0]  probe_character;
+    wire        probe_strobe, probe_code_error, probe_disparity_error, probe_aligned;
+    wire [63:0] probe_time;
+    wire [31:0] probe_losses, probe_realignments;
+    integer     probe_code_errors = 0, probe_disparity_errors = 0, probe_index;
+
+    tb_serial_rx probe (
+        .serial(probe_serial), .character(probe_character), .strobe(probe_strobe), .code_error(probe_code_error),
+        .disparity_error(probe_disparity_error), .start_time(probe_time), .aligned(probe_aligned),
+        .losses(probe_losses), .realignments(probe_realignments));
+
+    always @(posedge probe_strobe) begin
+        probe_code_errors = probe_code_errors + probe_code_error;
+        probe_disparity_errors = probe_disparity_errors + probe_disparity_error;
+    end
+
+    // pick the lane once the first three periods are loaded
+    initial begin
+        #2;
+        for (probe_index = 0; probe_index < 3 * 13 * PERIOD_CHARACTERS && probe_lane < 0;
+             probe_index = probe_index + 1)
+            if (ring[probe_index][9])
+                probe_lane = (probe_index / PERIOD_CHARACTERS) % 13;
+        if (probe_lane >= 0)
+            $display("top_tb: lane %0d carries an invalid symbol and is watched by the testbench", probe_lane);
     end
 
     // expected.txt
@@ -833,6 +914,248 @@ module top_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // scenario.txt: lane skews, timed register writes, lanes of either state
+
+    localparam integer MAX_WRITES = 16;
+    // The default LATENCY covers the slowest event at grade 8, so only a frame sent at a lower
+    // LATENCY may go out late.
+    localparam integer ON_TIME_LATENCY = 813;
+    localparam integer WRITE_MARGIN = 100000;
+
+    integer    lane_skew_cycles [0:11];
+    reg [11:0] skewed_lanes = 12'd0;
+    reg [11:0] lane_either [0:MAX_FRAMES-1];
+    integer    timed_writes = 0, write_errors = 0;
+    integer    write_period [0:MAX_WRITES-1], write_cycle [0:MAX_WRITES-1];
+    reg [23:0] write_address [0:MAX_WRITES-1];
+    reg [31:0] write_value [0:MAX_WRITES-1];
+    reg        framed [0:65535];
+    integer    framed_twice = 0, slot_latency, shown_latency = -1, writes_done = 0, e;
+    reg        late_free, slot_changed, scenario_read = 1'b0;
+    integer    grid_breaks [0:1], grid_latency;
+    reg [63:0] grid_free_until = 0;
+
+    initial begin
+        for (e = 0; e < MAX_FRAMES; e = e + 1)
+            lane_either[e] = 12'd0;
+        for (e = 0; e < 65536; e = e + 1)
+            framed[e] = 1'b0;
+        grid_breaks[0] = 0;
+        grid_breaks[1] = 0;
+    end
+
+    function [23:0] config_address;
+        input [8*32-1:0] name;
+        begin
+            if (name == "LATENCY") config_address = ADDRESS_LATENCY;
+            else if (name == "CHI2_CUT_6") config_address = ADDRESS_CHI2_CUT_6;
+            else if (name == "CHI2_CUT_5") config_address = ADDRESS_CHI2_CUT_5;
+            else if (name == "DUP_SHARE") config_address = ADDRESS_DUP_SHARE;
+            else if (name == "SKEW_WINDOW") config_address = ADDRESS_SKEW_WINDOW;
+            else config_address = 24'hFFFFFF;
+        end
+    endfunction
+
+    // token i as a decimal number with an optional minus sign
+    task signed_token;
+        input  integer i;
+        output integer number;
+        begin
+            if (token_length[i] > 1 && line[8*token_start[i] +: 8] == "-") begin
+                token_start[i] = token_start[i] - 1;
+                token_length[i] = token_length[i] - 1;
+                number = -token_value(i);
+            end else begin
+                number = token_value(i);
+            end
+        end
+    endtask
+
+    function integer floor_divide;
+        input integer numerator;
+        input integer denominator;
+        begin
+            floor_divide = numerator >= 0 ? numerator / denominator
+                                          : -((denominator - 1 - numerator) / denominator);
+        end
+    endfunction
+
+    task read_scenario;
+        integer file, number, period, cycle;
+        reg [8*32-1:0] keyword;
+        begin
+            file = $fopen({case_dir, "/scenario.txt"}, "r");
+            if (file != 0) begin
+                while (next_line(file)) begin
+                    split_line;
+                    keyword = token_text(0);
+                    token_ok = 1;
+                    if (keyword == "skew" && tokens == 3) begin
+                        number = token_value(1);
+                        signed_token(2, cycle);
+                        if (number > 11 || cycle < -60 || cycle > 60)
+                            token_ok = 0;
+                        else begin
+                            lane_skew_cycles[number] = cycle;
+                            skewed_lanes[number] = 1'b1;
+                        end
+                    end else if (keyword == "write" && tokens == 5 && timed_writes < MAX_WRITES) begin
+                        period = token_value(1);
+                        cycle = token_value(2);
+                        write_address[timed_writes] = config_address(token_text(3));
+                        write_value[timed_writes] = token_value(4);
+                        write_period[timed_writes] = period;
+                        write_cycle[timed_writes] = cycle;
+                        if (write_address[timed_writes] == 24'hFFFFFF || cycle >= 625)
+                            token_ok = 0;
+                        else if (timed_writes > 0 && write_period[timed_writes - 1] * 625 +
+                                 write_cycle[timed_writes - 1] >= period * 625 + cycle)
+                            token_ok = 0;
+                        timed_writes = timed_writes + 1;
+                    end else if (keyword == "either" && tokens == 3) begin
+                        period = token_value(1);
+                        number = token_value(2);
+                        if (period >= MAX_FRAMES || number > 12'hFFF)
+                            token_ok = 0;
+                        else
+                            lane_either[period] = number;
+                    end else begin
+                        token_ok = 0;
+                    end
+                    if (!token_ok)
+                        fatal_input("unparsable line in scenario.txt");
+                end
+                $fclose(file);
+                $display("top_tb: scenario.txt skews lanes %h, %0d timed writes", skewed_lanes, timed_writes);
+            end
+        end
+    endtask
+
+    // Send a skewed data lane whole characters early or late through its stream delay, and the
+    // remaining bits late with slips, to the bit nearest its skew against the sync lane.
+    integer skew_lane, skew_bits;
+    initial begin
+        #2;
+        read_scenario;
+        scenario_read = 1'b1;
+        for (skew_lane = 0; skew_lane < 12; skew_lane = skew_lane + 1)
+            if (skewed_lanes[skew_lane]) begin
+                skew_bits = floor_divide(SYNC_SKEW + lane_skew_cycles[skew_lane] * CYCLE - lane_skew(skew_lane) +
+                                         1000, 2000);
+                lane_delay[skew_lane] = floor_divide(skew_bits, 10);
+                $display("top_tb: lane %0d skewed %0d link cycles, %0d characters and %0d bits from its own skew",
+                         skew_lane, lane_skew_cycles[skew_lane], lane_delay[skew_lane],
+                         skew_bits - 10 * lane_delay[skew_lane]);
+                repeat (skew_bits - 10 * lane_delay[skew_lane]) begin
+                    lane_slip[skew_lane] = 1'b1;
+                    #CHARACTER;
+                    lane_slip[skew_lane] = 1'b0;
+                    #CHARACTER;
+                end
+            end
+    end
+
+    // Post each timed write one write lead early, so it reaches the bus at its moment. A write
+    // request is longer than a read, so the lead is first measured on a write to SCRATCH.
+    localparam [23:0] SCRATCH_ADDRESS = 24'h000024;
+    integer    timed, landed, write_lead;
+    reg [31:0] timed_read;
+    reg [63:0] write_moment, write_posted;
+    initial begin
+        wait (idle_characters > 0 && scenario_read);
+        grid_latency = config_latency;
+        if (timed_writes > 0)
+            write_register(SCRATCH_ADDRESS, 32'd0);
+        write_lead = access_lead;
+        for (timed = 0; timed < timed_writes; timed = timed + 1) begin
+            write_moment = boundary_time(write_period[timed]) + write_cycle[timed] * CYCLE;
+            wait_until(write_moment - write_lead);
+
+            // A frame starts at a whole link cycle and a character lasts 2.5, so a LATENCY that
+            // moves the frame within its character moves the character grid of the track lanes,
+            // which may break one idle character on each lane, as the phasing does.
+            if (write_address[timed] == ADDRESS_LATENCY && write_value[timed] % 5 != grid_latency % 5) begin
+                grid_breaks[0] = 1;
+                grid_breaks[1] = 1;
+                grid_free_until = write_moment + (625 + write_value[timed]) * CYCLE;
+            end
+            if (write_address[timed] == ADDRESS_LATENCY)
+                grid_latency = write_value[timed];
+            write_posted = $time;
+            write_register(write_address[timed], write_value[timed]);
+            write_lead = access_lead;
+            landed = write_posted + access_lead - write_moment;
+            $display("%t top_tb: write %0d to %h landed %0.1f link cycles after the boundary of period %0d",
+                     $realtime, write_value[timed], write_address[timed],
+                     write_cycle[timed] + $itor(landed) / CYCLE, write_period[timed]);
+            read_register(write_address[timed], timed_read);
+            if (landed > WRITE_MARGIN || landed < -WRITE_MARGIN || timed_read != write_value[timed]) begin
+                $display("%t top_tb: timed write %0d %0d ns off its moment, reads back %0d", $realtime, timed,
+                         landed / 1000, timed_read);
+                write_errors = write_errors + 1;
+            end
+            writes_done = writes_done + 1;
+        end
+    end
+
+    // LATENCY of an event's frame: the value in effect at its old slot, or for an event in flight
+    // at a LATENCY write, whichever of the two lies nearer the frame's offset from its boundary
+    task take_slot;
+        input integer period;
+        input integer offset;
+        integer w, moment_gap;
+        begin
+            slot_latency = config_latency;
+            for (w = 0; w < timed_writes; w = w + 1)
+                if (write_address[w] == ADDRESS_LATENCY) begin
+                    moment_gap = (boundary_time(write_period[w]) + write_cycle[w] * CYCLE) -
+                                 (boundary_time(period + 1) + slot_latency * CYCLE);
+                    if (moment_gap > WRITE_MARGIN)
+                        ;
+                    else if (period > write_period[w] ||
+                             distance(offset, write_value[w]) < distance(offset, slot_latency))
+                        slot_latency = write_value[w];
+                end
+            late_free = slot_latency < ON_TIME_LATENCY;
+            slot_changed = slot_latency != shown_latency;
+            if (slot_changed && timed_writes > 0)
+                $display("%t top_tb: frames from period %0d on taken at LATENCY %0d%0s", $realtime, period,
+                         slot_latency, late_free ? ", where they may be late" : "");
+            shown_latency = slot_latency;
+        end
+    endtask
+
+    function integer distance;
+        input integer offset;
+        input integer latency;
+        begin
+            distance = offset > latency * CYCLE ? offset - latency * CYCLE : latency * CYCLE - offset;
+        end
+    endfunction
+
+    // every event number at most once, outside the free periods of a link reset or dropout
+    task note_frame;
+        input [15:0] number;
+        input        free;
+        begin
+            if (framed[number] && !free) begin
+                framed_twice = framed_twice + 1;
+                $display("%t top_tb: event %0d framed a second time", $realtime, number);
+            end
+            framed[number] = 1'b1;
+        end
+    endtask
+
+    task scenario_checks;
+        begin
+            check(framed_twice == 0, "no event is framed twice");
+            if (timed_writes > 0)
+                check(write_errors == 0 && writes_done == timed_writes,
+                      "every timed write lands at its moment and reads back");
+        end
+    endtask
+
+    // ------------------------------------------------------------------
     // output lanes
 
     wire [8:0]  rx_character [0:1];
@@ -866,6 +1189,11 @@ module top_tb;
                     // the link domain is in reset or recovering, its lanes are not checked
                     lane_in_frame[g] = 0;
                     lane_ready[g] = 0;
+                end else if ((rx_code_error[g] || rx_disparity_error[g]) && grid_breaks[g] > 0 &&
+                             $time < grid_free_until) begin
+                    grid_breaks[g] = grid_breaks[g] - 1;
+                    $display("%t top_tb: track lane %0d breaks one character as its grid moves", $realtime, g);
+                    lane_in_frame[g] = 0;
                 end else if (rx_code_error[g] || rx_disparity_error[g]) begin
                     code_errors = code_errors + 1;
                     if (code_errors <= 10)
@@ -1057,6 +1385,7 @@ module top_tb;
 
             // slot
             period = event_period(number);
+            note_frame(number, period >= 0 && allow_anything[period]);
             if (period == NO_PERIOD) begin
                 $display("%t top_tb: frame of event %0d that no period carried", $realtime, number);
                 bad = bad + 1;
@@ -1068,12 +1397,16 @@ module top_tb;
                 if (period >= 0)
                     frame_seen[period] = 1;
                 offset = lane_start[0] - boundary_time(period + 1);
+                // A frame at a new LATENCY may sit elsewhere in its character, so its slot is taken afresh.
+                take_slot(period, offset);
+                if (slot_changed)
+                    have_offset = 1'b0;
                 offset_cycles = $itor(offset) / CYCLE;
                 if (!have_offset) begin
                     first_offset = offset;
                     have_offset = 1'b1;
                     $display("%t top_tb: first frame starts %0.2f link cycles after its boundary, LATENCY %0d",
-                             $realtime, offset_cycles, config_latency);
+                             $realtime, offset_cycles, slot_latency);
                 end
                 if (offset > first_offset + 1000 || first_offset > offset + 1000) begin
                     $display("%t top_tb: event %0d frame %0d ps off the slot of the first frame", $realtime, number,
@@ -1081,8 +1414,8 @@ module top_tb;
                     slot_errors = slot_errors + 1;
                     bad = bad + 1;
                 end
-                if (offset_cycles < config_latency + latency_offset - tolerance ||
-                    offset_cycles > config_latency + latency_offset + tolerance) begin
+                if (offset_cycles < slot_latency + latency_offset - tolerance ||
+                    offset_cycles > slot_latency + latency_offset + tolerance) begin
                     latency_errors = latency_errors + 1;
                     if (latency_errors <= 5)
                         $display("%t top_tb: event %0d frame starts %0.2f link cycles after its boundary", $realtime,
@@ -1099,8 +1432,8 @@ module top_tb;
                 last_frame_period = period;
             end
 
-            // late flag, accepted only where the link domain was reset
-            if (header[36] && !(period >= 0 && allow_anything[period])) begin
+            // late flag, accepted only where the link domain was reset or LATENCY is below the budget
+            if (header[36] && !(period >= 0 && allow_anything[period]) && !(period != NO_PERIOD && late_free)) begin
                 late_errors = late_errors + 1;
                 bad = bad + 1;
             end
@@ -1140,6 +1473,12 @@ module top_tb;
                         $display("%t top_tb: event %0d reset frame is not empty: %h", $realtime, number, header);
                         bad = bad + 1;
                     end
+                end else if (header[36] && period != NO_PERIOD && late_free) begin
+                    // a late frame, sent at a LATENCY below the budget
+                    if (words != 2 || header[47:39] != 0 || header[23:0] != 0) begin
+                        $display("%t top_tb: event %0d late frame is not empty: %h", $realtime, number, header);
+                        bad = bad + 1;
+                    end
                 end else if (is_bad_lane && period >= 0 && allow_bad_lane[period] != 0) begin
                     // Contents of a retraining lane's events are not predicted, but every other lane
                     // keeps its flag and the sync error follows the scenario.
@@ -1174,6 +1513,8 @@ module top_tb;
                         want = expected_word[first + k];
                         if (k == 0 && period >= 0 && allow_sync_error[period] != 0)
                             want[37] = allow_sync_error[period] == 2'd1 ? 1'b1 : header[37];
+                        if (k == 0 && period >= 0)
+                            want[35:24] = want[35:24] ^ ((want[35:24] ^ header[35:24]) & lane_either[period]);
                         words_compared = words_compared + 1;
                         if (frame_word[k] != want) begin
                             report_mismatch(number, k, frame_word[k], want);
@@ -1655,6 +1996,14 @@ module top_tb;
         #1000000;
         read_register(ADDRESS_ID, value);
         check(value == 32'h4C31_5446 && bus_status == 0, "ID reads 4c315446");
+`ifdef TB_LINK_CLOCKS
+        // read VERSION in the design builds only, because the stand-in has none
+        read_register(ADDRESS_VERSION, value);
+        $display("top_tb: VERSION %h", value);
+        check(value == 32'h8000_0101 && bus_status == 0, "VERSION reads 80000101");
+`endif
+        if (id_only)
+            finish;
         if (config_latency != 813) write_register(ADDRESS_LATENCY, config_latency);
         if (config_chi2_cut_6 != 2048) write_register(ADDRESS_CHI2_CUT_6, config_chi2_cut_6);
         if (config_chi2_cut_5 != 1536) write_register(ADDRESS_CHI2_CUT_5, config_chi2_cut_5);
@@ -1732,8 +2081,12 @@ module top_tb;
         check(slot_errors == 0 && frames_received > 0, "every frame keeps its slot, one per period");
         check(latency_errors == 0 && frames_received > 0, "frames start LATENCY link cycles after their boundary");
         check(late_errors == 0 && frames_received > 0, "no frame carries the late flag");
+        scenario_checks;
         check(stray_characters == 0 && lane_overruns == 0, "only K28.5 between frames");
         check(code_errors == 0 && rx_aligned[0] && rx_aligned[1], "track lanes aligned, no code or disparity error");
+        if (invalid_sent > 0)
+            check(probe_sent > 0 && probe_code_errors == probe_sent && probe_disparity_errors == 0
+                  && probe_realignments == 0, "every invalid symbol reaches the pins as a code error");
         if (host_reset_period >= 0)
             check(host_reset_status == 0 && host_reset_id == 32'h4C31_5446 && host_reset_latency == config_latency
                   && host_reset_events == 0, "after the host reset ID and LATENCY read back and EVENTS is cleared");

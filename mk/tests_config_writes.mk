@@ -1,0 +1,51 @@
+# Skew window and LATENCY writes at the top level
+CONFIG_WRITES_CASES := skew_window_4 skew_window_0 skew_window_6 skew_window_run latency_raise latency_pause
+CONFIG_WRITES_DIR := tests/cases/config_writes
+CONFIG_WRITES_OUT := $(TESTS_BUILD)/top/config_writes
+CONFIG_WRITES_RUNS := $(addprefix tests-config-writes-,$(CONFIG_WRITES_CASES))
+
+.PHONY: tests-config-writes tests-config-writes-replay config-writes-cases $(CONFIG_WRITES_RUNS)
+
+# regenerate the cases from the model
+config-writes-cases:
+	python3 tb/top/config_cases.py --out $(CONFIG_WRITES_DIR)
+
+# one case on the design through the host port, each line tagged with the case
+$(CONFIG_WRITES_RUNS): tests-config-writes-%: $(TESTS_BUILD)/top/verilator/Vtop_tb
+	@mkdir -p $(CONFIG_WRITES_OUT)
+	set -o pipefail; python3 tb/top/run_top.py $< +case=$(CONFIG_WRITES_DIR)/$* 2>&1 \
+	  | grep --line-buffered -v '^- .*Verilog \$$finish' | tee $(CONFIG_WRITES_OUT)/$*.log | sed -u 's/^/$*: /'
+
+# Every case against the frame replay stand-in, which replays the expected frames and moves its
+# slot with LATENCY, so each must pass. A scenario.txt with an unknown line must fail, and so must
+# a late frame that keeps its tracks.
+tests-config-writes-replay: $(TESTS_BUILD)/top/replay/Vtop_tb
+	@mkdir -p $(CONFIG_WRITES_OUT)/bad_scenario
+	@passed=0; failed=0; \
+	for name in $(CONFIG_WRITES_CASES); do \
+	  if $< +verilator+quiet +case=$(CONFIG_WRITES_DIR)/$$name +tolerance=2 +idle=2 > $(CONFIG_WRITES_OUT)/replay_$$name.log 2>&1; then \
+	    echo "  ok    $$name on the stand-in"; passed=$$((passed + 1)); \
+	  else \
+	    echo "  FAIL  $$name on the stand-in, see $(CONFIG_WRITES_OUT)/replay_$$name.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	cp $(CONFIG_WRITES_DIR)/latency_pause/*.txt $(CONFIG_WRITES_OUT)/bad_scenario/; \
+	echo "pause 5 300 LATENCY 1000" >> $(CONFIG_WRITES_OUT)/bad_scenario/scenario.txt; \
+	$< +verilator+quiet +case=$(CONFIG_WRITES_OUT)/bad_scenario +tolerance=2 +idle=2 > $(CONFIG_WRITES_OUT)/replay_bad_scenario.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q 'unparsable line in scenario.txt' $(CONFIG_WRITES_OUT)/replay_bad_scenario.log; then \
+	  echo "  ok    unknown line in scenario.txt caught"; passed=$$((passed + 1)); \
+	else \
+	  echo "  FAIL  an unknown line in scenario.txt was not caught"; failed=$$((failed + 1)); \
+	fi; \
+	python3 tb/top/config_cases.py --plant-late $(CONFIG_WRITES_DIR)/latency_raise $(CONFIG_WRITES_OUT)/late_tracks > /dev/null \
+	  && ! $< +verilator+quiet +case=$(CONFIG_WRITES_OUT)/late_tracks +tolerance=2 +idle=2 > $(CONFIG_WRITES_OUT)/replay_late_tracks.log 2>&1; \
+	if [ $$? -eq 0 ] && grep -q 'late frame is not empty' $(CONFIG_WRITES_OUT)/replay_late_tracks.log; then \
+	  echo "  ok    late frame with tracks caught: $$(grep -m1 'late frame is not empty' $(CONFIG_WRITES_OUT)/replay_late_tracks.log | sed 's/^ *[0-9]* //')"; passed=$$((passed + 1)); \
+	else \
+	  echo "  FAIL  a late frame with tracks was not caught"; failed=$$((failed + 1)); \
+	fi; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# in CI: six design runs of about 35 s each, 1.9 minutes with make -j3
+tests-config-writes: tests-config-writes-replay $(CONFIG_WRITES_RUNS)
+test: tests-config-writes
