@@ -373,9 +373,10 @@ resource.
      - The value reaches its unit within a few cycles of that unit's clock, not at an
        event boundary, and the events in flight may be processed with either value. A new
        LATENCY moves the slot at once, and the character grid of the track lanes with it,
-       which breaks at most one idle character on each lane, as phasing does, or the frame
-       on the lanes when the new slot falls inside it. Change them between runs, then
-       write RUN_START.
+       which breaks at most one idle character on each lane, as phasing does. A lower
+       LATENCY whose slot falls inside the frame on the lanes cuts that frame. An event
+       is framed at most once, so an event already framed is not framed again at the new
+       slot. Change them between runs, then write RUN_START.
    * - Counter read while it counts
      - The read counts every event whose pulse reached the host clock before the read
        was taken, so an event that arrives with the read is counted by this read or the

@@ -90,15 +90,17 @@ module track_framer #(
         core_reset_sync <= {core_reset_sync[0], rst_core};
     end
 
-    // frame timing: prepare PREPARE cycles ahead of the frame start
-    reg  [11:0] lead;
+    // Frame timing: prepare PREPARE cycles ahead of the frame start. The
+    // rest is taken from lead_held, the lead that lead_periods was found
+    // from, so a LATENCY write never gives a rest mixed from two values.
+    reg  [11:0] lead, lead_held;
     reg  [2:0]  lead_periods;
     reg  [9:0]  lead_rest;
     wire [9:0]  lead_less [0:6];
     genvar period;
     generate
         for (period = 0; period < 7; period = period + 1) begin : lead_steps
-            wire [11:0] rest = lead - period * PERIOD;
+            wire [11:0] rest = lead_held - period * PERIOD;
             assign lead_less[period] = rest[9:0];
             /* verilator lint_off UNUSEDSIGNAL */
             wire [1:0] rest_high = rest[11:10];
@@ -107,6 +109,7 @@ module track_framer #(
     endgenerate
     always @(posedge clk_link) begin
         lead <= cfg_latency > PREPARE + PIN_OFFSET + 4 ? cfg_latency - PREPARE - PIN_OFFSET : 12'd4;
+        lead_held <= lead;
         lead_periods <= lead >= 6 * PERIOD ? 3'd6 : lead >= 5 * PERIOD ? 3'd5 :
                         lead >= 4 * PERIOD ? 3'd4 : lead >= 3 * PERIOD ? 3'd3 :
                         lead >= 2 * PERIOD ? 3'd2 : lead >= PERIOD ? 3'd1 : 3'd0;
@@ -125,26 +128,42 @@ module track_framer #(
     reg  [3:0]  reset_flag, sync_flag;
     // The frame's event needs its own tick too, so one more than the lead.
     reg  [9:0]  lead_before;
-    reg         prepare, grid_mark;
+    reg         prepare, grid_mark, event_new;
+    wire [1:0]  lane_sending;
     wire        at_lead = period_position == lead_before;
     always @(posedge clk_link) begin
         lead_before <= lead_rest == 10'd0 ? PERIOD - 1 : lead_rest - 10'd1;
-        grid_mark <= at_lead;
-        prepare <= !rst_link && phased && ticks > lead_periods + 3'd1 && at_lead;
+        grid_mark <= at_lead && (event_new || lane_sending == 2'b00);
+        prepare <= !rst_link && phased && ticks > lead_periods + 3'd1 && at_lead && event_new;
     end
 
-    // Event of a frame prepared two cycles ahead, so that the slot search
-    // can be registered. A slot completed in the cycle before the frame is
-    // prepared is missed, which is late by any measure.
-    reg  [15:0] event_ahead, prepare_event;
+    // Event of a frame found three cycles ahead, so that the slot search
+    // and the check against the last framed event can be registered. A slot
+    // completed in the cycle before the frame is prepared is missed, which
+    // is late by any measure.
+    reg  [15:0] event_early, event_ahead, prepare_event;
     reg  [1:0]  found;
     always @(posedge clk_link) begin
-        event_ahead <= (period_position >= PERIOD - 2 ? tick_event + 16'd1 : tick_event)
+        event_early <= (period_position >= PERIOD - 3 ? tick_event + 16'd1 : tick_event)
                      - {13'd0, lead_periods} - 16'd1;
+        event_ahead <= event_early;
         prepare_event <= event_ahead;
         found[0] <= slot_valid[0] && slot_event[0] == event_ahead;
         found[1] <= slot_valid[1] && slot_event[1] == event_ahead;
     end
+
+    // Prepare only an event newer than the last one framed. A LATENCY raise
+    // moves the prepare point later, where it can meet an event that has
+    // had its frame already and whose slot has completed since. A prepare
+    // also bars the next two cycles, before framed_event holds its event.
+    reg  [15:0] framed_event;
+    reg         framed_valid;
+    // event_early - framed_event - 1, of which only the sign is used
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] framed_gap = event_early + ~framed_event;
+    /* verilator lint_on UNUSEDSIGNAL */
+    always @(posedge clk_link)
+        event_new <= (!framed_valid || !framed_gap[15]) && !at_lead && !prepare;
 
     wire [15:0] age [0:1];
     assign age[0] = prepare_event - slot_event[0];
@@ -168,6 +187,7 @@ module track_framer #(
             sync_flag <= 4'b0000;
             preparing <= 1'b0;
             timer <= 5'd0;
+            framed_valid <= 1'b0;
         end else begin
             // completed slots
             for (s = 0; s < 2; s = s + 1)
@@ -192,6 +212,14 @@ module track_framer #(
                 reset_flag[tick_event[1:0]] <= 1'b0;
             if (status_valid)
                 sync_flag[status_event[1:0]] <= status_error;
+
+            // Record the framed event, and forget it with the phase, because
+            // a new phase can number the events afresh.
+            if (prepare) begin
+                framed_event <= prepare_event;
+                framed_valid <= 1'b1;
+            end else if (!phased)
+                framed_valid <= 1'b0;
 
             // choose the frame's content
             if (prepare) begin
@@ -358,7 +386,9 @@ module track_framer #(
 
     // Group two characters per lane every five cycles. The grid is set in
     // every period at the frame position, also before the first frame, so
-    // the first frame after phasing does not break the idle stream.
+    // the first frame after phasing does not break the idle stream. A
+    // barred prepare point leaves the grid alone while a lane sends, so a
+    // LATENCY raise never splits the characters of the frame on the pins.
     reg  [2:0] phase;
     always @(posedge clk_link)
         if (rst_link)
@@ -371,11 +401,16 @@ module track_framer #(
     always @(posedge clk_link)
         frame_start <= preparing && timer == PREPARE - 1;
 
+    // start the lanes at timer 9, decoded a cycle ahead
+    reg lanes_start;
+    always @(posedge clk_link)
+        lanes_start <= preparing && timer == 5'd8 && !prepare;
+
     genvar lane;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : lanes
             // characters: K27.7, this lane's words, then K28.5
-            reg        starting, sending;
+            reg        starting, sending, more_bytes;
             reg [9:0]  bytes_left;
             reg [2:0]  byte_index;
             reg [63:0] shift;
@@ -385,6 +420,7 @@ module track_framer #(
             wire [6:0] words = lane == 0 ? (last_word + 7'd2) >> 1 : (last_word + 7'd1) >> 1;
 
             assign lane_load[lane] = take && sending && !starting && byte_index == 3'd0;
+            assign lane_sending[lane] = sending;
 
             always @(posedge clk_link) begin
                 if (rst_link) begin
@@ -393,23 +429,25 @@ module track_framer #(
                     char_k <= 1'b1;
                     char_data <= K28_5;
                 end else begin
-                    if (preparing && timer == 5'd9) begin
+                    if (lanes_start) begin
                         starting <= 1'b1;
                         sending <= 1'b1;
                         bytes_left <= {words, 3'd0};
+                        more_bytes <= words != 7'd0;
                         byte_index <= 3'd0;
                     end else if (take) begin
                         if (starting) begin
                             char_k <= 1'b1;
                             char_data <= K27_7;
                             starting <= 1'b0;
-                        end else if (sending && bytes_left != 10'd0) begin
+                        end else if (sending && more_bytes) begin
                             char_k <= 1'b0;
                             char_data <= byte_index == 3'd0 ? next_word[lane][63:56] : shift[63:56];
                             shift <= byte_index == 3'd0 ? {next_word[lane][55:0], 8'd0}
                                                         : {shift[55:0], 8'd0};
                             byte_index <= byte_index + 3'd1;
                             bytes_left <= bytes_left - 10'd1;
+                            more_bytes <= bytes_left != 10'd1;
                         end else begin
                             char_k <= 1'b1;
                             char_data <= K28_5;

@@ -2,7 +2,7 @@
 `default_nettype none
 
 module register_file #(
-    parameter [31:0] VERSION        = 32'h0001_0000,
+    parameter [15:0] VERSION        = 16'h0101,
     parameter        ACCESS_TIMEOUT = 128,
     parameter        OPERATIONAL    = 0
 ) (
@@ -222,7 +222,7 @@ module register_file #(
         read_value = 32'd0;
         case (address)
             24'h000000: read_value = ID;
-            24'h000004: read_value = {datapath, VERSION[30:0]};
+            24'h000004: read_value = {datapath, 15'd0, VERSION};
             24'h00000C: read_value = {26'd0, datapath, self_phased, reference_present, link_locked,
                                       core_locked, phased_host};
             24'h000010: begin read_value = {20'd0, latency};     read_valid = datapath; end
