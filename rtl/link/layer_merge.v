@@ -45,15 +45,24 @@ module layer_merge #(
     end
 
     // Period position, counted from the estimated boundary. It wraps by
-    // itself and each tick loads it again with the same value. The left
-    // side's tick comes four cycles after the boundary, so its windows up to
-    // that tick rest on the wrap alone.
+    // itself and each tick loads it again, a cycle later, with the same
+    // value. The left side's tick comes four cycles after the boundary, so
+    // its windows up to that tick rest on the wrap alone.
     reg  [9:0]  position;
     reg  [1:0]  current_tag;
     reg         period_end, check_due, window_held;
 
-    wire [9:0]  position_next = rst_link || !phased ? 10'd1023
-                              : tick ? TICK_POSITION
+    // Take the tick and the phase through a register beside the layer before
+    // the window logic, because their sources can be placed far from it.
+    reg         tick_late, first_tick_late, stopped;
+    always @(posedge clk_link) begin
+        tick_late <= tick;
+        first_tick_late <= tick && !tick_seen;
+        stopped <= rst_link || !phased;
+    end
+
+    wire [9:0]  position_next = stopped ? 10'd1023
+                              : tick_late ? TICK_POSITION + 10'd1
                               : !tick_seen ? 10'd1023
                               : period_end ? 10'd0 : position + 10'd1;
 
@@ -78,8 +87,8 @@ module layer_merge #(
     // after the boundary stays shut once it has run. A window written during
     // a run thus cannot skip the check or let in a header after it, whose
     // stubs would go to the next event.
-    wire check_next = rst_link || !phased ? 1'b0
-                    : period_end || (tick && !tick_seen) || (check_due && window_held);
+    wire check_next = stopped ? 1'b0
+                    : period_end || first_tick_late || (check_due && window_held);
     wire lane_check = check_due && !window_held;
     always @(posedge clk_link)
         check_due <= check_next;
