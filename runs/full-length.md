@@ -1,6 +1,6 @@
 # Full-length runs and netlist smoke test
 
-The full-length runs put 10,000 nominal and 10,000 busy events through the top-level testbench in Verilator and compare every frame with the model. The nominal events all match. In the busy mix about one event in a hundred leaves the design with one combination more than the model fitted, and some of those with one track more, so the busy runs fail. The netlist smoke test passes ci_short on the synthesized netlist and fails on a planted fault in the EBR contents, which the RTL runs cannot see.
+The full-length runs put 10,000 nominal and 10,000 busy events through the top-level testbench in Verilator and compare every frame with the model. The nominal events all match. In runs A and B, in the busy mix, about one event in a hundred left the design with one combination more than the model fitted, and some of those with one track more, so those busy runs failed. Run D, after the stub-path fix, matches every frame of both mixes. The netlist smoke test passes ci_short on the synthesized netlist and fails on a planted fault in the EBR contents, which the RTL runs cannot see.
 
 ## Full-length runs
 
@@ -95,6 +95,17 @@ The counters agree: COMBINATION_OVERFLOWS is 1,310 against 1,309 frames with com
 
 The testbench prints at most 40 differing words per run, so in a chunk with many differences the later events are not named. full_length.py finds them from the period lines, where the bad count rises, with the offset between frame count and event number taken from the first named event, and checks that every named event falls on a rise. In run A one busy event (6cf4) was found this way.
 
+### Run D: after the stub-path and link fixes
+
+The cause of the extra combination was found later: after an event reaches the 256-combination cap, a road looked up six cycles before the cap returned in the cycle after the walk was cleared and went out as combination 0 of the next event. Commit 5fad03c drops such a lookup result in rtl/stub/stub_path.v. Run D was `make tests-top-full-length FULL_LENGTH_JOBS=3` in a clean clone of commit 0e4595c, which also carries the link, framer and register changes that followed. It took 2,150 s for the eight chunks, three at a time, beside a full-size run, the CI run and the long top-level runs.
+
+| Chunk | Events | Frames good / bad | Wall time, s | Result |
+| ----- | ------ | ----------------- | ------------ | ------ |
+| busy/00 to busy/03 | 4 × 2500 | 2504 / 0 each | 705 to 725 | pass |
+| nominal/00 to nominal/03 | 4 × 2500 | 2504 / 0 each | 710 to 725 | pass |
+
+Every frame of the 20,000 events matches the model, with LATENCY 813, the first frame 813.02 link cycles after its boundary, LATE_FRAMES 0, and ROAD_OVERFLOWS (23 and 9,319) and COMBINATION_OVERFLOWS (16 and 1,309) equal to the frames with the flag in the model. The busy efficiency over all 10,000 events is 0.8496 and the nominal 0.9420. The last commit, d981479, adds a register to the tick path of the layer merge and was not run at full length.
+
 ## Netlist smoke test
 
 tb/top/netlist_smoke.sh synthesizes the design as `make synth` does, with PHY_RESET_CYCLES set to 250 by `chparam` because the testbench shortens the PHY reset that way, and runs ci_short on the netlist through the RGMII pins. The cells and their models are listed in tb/top/README.rst. `make netlist-smoke` on a clone of commit d122bc1 (with the new files copied in) passed in 2,821 s. Its netlist has these cells:
@@ -149,8 +160,8 @@ netlist_planted: caught, event 256 word 0: got 01000800000e0a80, expected 010008
 
 ## Not run or not checked
 
-* The full figures are from clones of commits 02776af and a4c6972, and the last commit d122bc1 ran 1,000 events of each mix only. Every clone had the new scripts and model files copied in, because they are not committed yet.
+* Runs A and B are from clones of commits 02776af and a4c6972, and run C on d122bc1 ran 1,000 events of each mix only. Those clones had the new scripts and model files copied in, because they were not committed yet.
 * Only ci_short was run on the netlist. The reset scenarios force the register bus, which the wrapper cannot pass into the netlist.
 * The DP16KD model's modes other than 36-bit pseudo dual port, and its collision behaviour, were not run.
-* The rates leave out the events whose frames differ, so the busy efficiency is that of the events that match.
-* The cause of the extra combination was not found.
+* In runs A and B the rates leave out the events whose frames differ, so their busy efficiency is that of the events that match.
+* Run D ran on commit 0e4595c, not on d981479.
