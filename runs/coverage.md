@@ -103,6 +103,33 @@ Every unit and the design are above 90 % in run 1, but the target fails,
 because three testbenches fail under Verilator (see below). Two files are below 90 % on their own: rtl/spy/spy_host.v (81 of 92) and
 rtl/spy/spy_record.v (228 of 257).
 
+Run 3 was `make -j4 -k coverage` in a clean clone of commit 0e4595c, after the
+link, framer and register changes and with the waiver of the same-cycle
+constant read taken out. It took about 18 minutes on a newer machine, beside a
+full-size run and the full-length runs. The same three testbenches fail.
+
+| Unit | Covered | Lines | Percent |
+|---|---|---|---|
+| fit | 405 | 407 | 99.5 |
+| flash | 1104 | 1128 | 97.9 |
+| host | 718 | 726 | 98.9 |
+| link | 1085 | 1098 | 98.8 |
+| match | 275 | 275 | 100.0 |
+| spy | 651 | 700 | 93.0 |
+| stub | 649 | 651 | 99.7 |
+| top | 427 | 431 | 99.1 |
+| design | 5314 | 5416 | 98.1 |
+
+Lines of the changed link files that no run reached in run 3:
+
+| File | Lines | What they do |
+|---|---|---|
+| rtl/fit/fit_constant_ebr.v | 68 to 69 | undefined read of a half written in the same cycle |
+| rtl/link/lane_receiver.v | 133 to 135 | end marker when a second header cuts a frame whose stubs are open |
+| rtl/link/sync_link.v | 166 | sync error for a boundary with another event number |
+| rtl/link/sync_link.v | 178 | a REPHASE request ended by a boundary that agrees with the counter |
+| rtl/link/track_framer.v | 117 to 121 | the rest of a lead of two to six periods |
+
 ## Testbenches that fail under Verilator
 
 These pass in Icarus on the same tree and fail in the coverage build. They
