@@ -143,8 +143,10 @@ module link_tb;
         end
     endfunction
 
-    // faults per lane and event number: 1 bad CRC, 2 wrong event number,
-    // 3 frame eight characters late, 4 no trailer, 5 wrong stub count
+    // Faults per lane and event number: 1 bad CRC, 2 wrong event number,
+    // 3 frame eight characters late, 4 no trailer, 5 wrong stub count,
+    // 6 a 61st stub, 7 header sent again in stub 1. On the sync lane, 2 gives
+    // the boundary a wrong event number.
     reg [2:0] fault [0:LANES * 256 - 1];
     integer f;
     initial for (f = 0; f < LANES * 256; f = f + 1) fault[f] = 3'd0;
@@ -164,7 +166,7 @@ module link_tb;
             kind = fault[lane * 256 + event_number[7:0]];
             if (lane == SYNC)
                 frame_character = position == 0 ? 9'h13C : position == 1 ? {1'b0, event_number[15:8]}
-                               : position == 2 ? {1'b0, event_number[7:0]} : 9'h1BC;
+                               : position == 2 ? {1'b0, event_number[7:0] ^ {7'd0, kind == 3'd2}} : 9'h1BC;
             else if (position == 0)
                 frame_character = 9'h1FB;
             else if (position == 1)
@@ -198,7 +200,9 @@ module link_tb;
         end
     endfunction
 
-    // a late frame starts eight characters into its period and loses its tail
+    // A late frame starts eight characters into its period and loses its tail.
+    // A repeated header restarts the frame at character 9, in the middle of
+    // stub 1, and the restarted frame loses its tail.
     function [8:0] lane_character;
         input integer lane;
         input integer period;
@@ -208,6 +212,8 @@ module link_tb;
             event_number = EVENT_BASE + period;
             if (lane != SYNC && fault[lane * 256 + event_number[7:0]] == 3'd3)
                 lane_character = position < 8 ? 9'h1BC : frame_character(lane, period, position - 8);
+            else if (lane != SYNC && fault[lane * 256 + event_number[7:0]] == 3'd7 && position >= 9)
+                lane_character = frame_character(lane, period, position - 9);
             else
                 lane_character = frame_character(lane, period, position);
         end
@@ -398,9 +404,12 @@ module link_tb;
     reg [1:0] expect_late [0:255];
     reg [1:0] expect_sync [0:255];
     reg       withhold [0:255];
+    // a lane that must be bad and keep exactly this many stubs, or -1
+    integer   expect_kept [0:12 * 256 - 1];
     integer e;
     initial begin
         for (e = 0; e < 12 * 256; e = e + 1) expect_lane[e] = (e / 256 == 5) ? 2'd2 : 2'd0;
+        for (e = 0; e < 12 * 256; e = e + 1) expect_kept[e] = -1;
         for (e = 0; e < 256; e = e + 1) begin
             expect_reset[e] = 2'd0;
             expect_late[e] = 2'd0;
@@ -442,6 +451,9 @@ module link_tb;
     integer     stream_count [0:5];
     integer     events_checked = 0, merged_stubs = 0, bad_seen = 0;
     reg  [11:0] event_bad [0:255];
+    // result of each layer event, 1 as expected and 2 not
+    reg  [1:0]  layer_result [0:6 * 256 - 1];
+    integer     kept0, kept1;
     reg  [5:0]  event_layers [0:255];
     reg         event_ready [0:255];
     integer     prefix0, prefix1, total, count0, count1, k, i, j, lane0, lane1, layer_index;
@@ -455,6 +467,9 @@ module link_tb;
         event_layers[i] = 6'd0;
         event_ready[i] = 1'b0;
     end
+    integer     result_index;
+    initial for (result_index = 0; result_index < 6 * 256; result_index = result_index + 1)
+        layer_result[result_index] = 2'd0;
 
     // check one layer's event against the stubs that were sent
     task check_layer_event;
@@ -466,7 +481,10 @@ module link_tb;
             count1 = stub_count(lane1, end_event);
             want0 = expect_lane[lane0 * 256 + end_event[7:0]];
             want1 = expect_lane[lane1 * 256 + end_event[7:0]];
+            kept0 = expect_kept[lane0 * 256 + end_event[7:0]];
+            kept1 = expect_kept[lane1 * 256 + end_event[7:0]];
             total = stream_count[layer_number];
+            layer_result[layer_number * 256 + end_event[7:0]] = 2'd1;
             found = 1'b0;
             for (prefix0 = 0; prefix0 <= count0 && !found; prefix0 = prefix0 + 1) begin
                 prefix1 = total - prefix0;
@@ -488,16 +506,21 @@ module link_tb;
                     if (match && (end_bad[1] == 1'b0 || want1 == 2'd1) && prefix1 != count1) match = 1'b0;
                     if (match && want0 == 2'd2 && prefix0 != 0) match = 1'b0;
                     if (match && want1 == 2'd2 && prefix1 != 0) match = 1'b0;
+                    if (match && kept0 >= 0 && prefix0 != kept0) match = 1'b0;
+                    if (match && kept1 >= 0 && prefix1 != kept1) match = 1'b0;
                     if (match) found = 1'b1;
                 end
             end
             if (!found) begin
+                layer_result[layer_number * 256 + end_event[7:0]] = 2'd2;
                 error("layer stubs differ from the merged order of the lanes");
                 $display("    layer %0d event %0d: %0d stubs, lanes sent %0d and %0d, bad %b", layer_number,
                          end_event, total, count0, count1, end_bad);
             end
             if ((want0 == 2'd0 && end_bad[0]) || (want0 != 2'd0 && want0 != 2'd3 && !end_bad[0])
-                || (want1 == 2'd0 && end_bad[1]) || (want1 != 2'd0 && want1 != 2'd3 && !end_bad[1])) begin
+                || (want1 == 2'd0 && end_bad[1]) || (want1 != 2'd0 && want1 != 2'd3 && !end_bad[1])
+                || (kept0 >= 0 && !end_bad[0]) || (kept1 >= 0 && !end_bad[1])) begin
+                layer_result[layer_number * 256 + end_event[7:0]] = 2'd2;
                 error("lane bad flags differ");
                 $display("    layer %0d event %0d bad %b expected %0d %0d", layer_number, end_event,
                          end_bad, want0, want1);
@@ -662,6 +685,10 @@ module link_tb;
     reg         out_in_frame [0:1];
     reg         out_done [0:1];
     integer     frames_checked = 0, frames_reset = 0, frames_late = 0, frames_sync = 0;
+    // sync_err of each checked frame, bit 1 set once checked
+    reg  [1:0]  frame_sync [0:255];
+    integer     frame_slot;
+    initial for (frame_slot = 0; frame_slot < 256; frame_slot = frame_slot + 1) frame_sync[frame_slot] = 2'd0;
 
     initial begin
         out_bit[0] = 0; out_bit[1] = 0;
@@ -744,6 +771,7 @@ module link_tb;
                         error("track word differs");
                 end
             end
+            frame_sync[slot] = {1'b1, header[37]};
             frames_checked = frames_checked + 1;
             if (header[38]) frames_reset = frames_reset + 1;
             if (header[36]) frames_late = frames_late + 1;
@@ -801,6 +829,24 @@ module link_tb;
             for (i = 14; i >= 0; i = i - 1) from_gray[i] = from_gray[i + 1] ^ value[i];
         end
     endfunction
+
+    // Keep the sync status of each event and read SYNC_ERRORS four cycles
+    // after it, once the count and its Gray register have followed.
+    reg  [1:0]  status_seen [0:255];
+    integer     status_errors [0:255];
+    integer     status_slot, status_wait = 0;
+    initial for (status_slot = 0; status_slot < 256; status_slot = status_slot + 1)
+        status_seen[status_slot] = 2'd0;
+    always @(posedge clk_right) begin
+        if (status_valid) begin
+            status_seen[status_event[7:0]] = {1'b1, status_error};
+            status_slot = status_event[7:0];
+            status_wait = 4;
+        end else if (status_wait > 0) begin
+            status_wait = status_wait - 1;
+            if (status_wait == 0) status_errors[status_slot] = from_gray(sync_error_gray);
+        end
+    end
 
     // Scan bounds in link cycles: one pass of a side with every lane set at
     // the highest centre, and the hunt for a comma after it.
@@ -872,6 +918,7 @@ module link_tb;
     // scenario
     real    t_reset_start, t_reset_end;
     integer phase_period, aligned_lanes, n, retrain_period, eye_error, ideal;
+    integer header_period, header_slot, sync_period, sync_slot, later, later_bad;
     real    link_start;
     reg     all_aligned;
 
@@ -964,6 +1011,21 @@ module link_tb;
         fault[8 * 256 + (big_event & 255)] = 3'd6;
         expect_lane_range(8, big_event - EVENT_BASE, big_event - EVENT_BASE, 2'd1);
 
+        // Send the header of lane 1 again in the middle of stub 1. Lane 1 runs
+        // 12 link cycles early, which keeps the second header inside the window.
+        header_period = phase_period + 5;
+        while (stub_count(1, EVENT_BASE + header_period) < 3) header_period = header_period + 1;
+        header_slot = (EVENT_BASE + header_period) & 255;
+        fault[1 * 256 + header_slot] = 3'd7;
+        expect_lane_range(1, header_period, header_period, 2'd3);
+        expect_kept[1 * 256 + header_slot] = 1;
+
+        // sync boundary on time with a wrong event number
+        sync_period = phase_period + 7;
+        sync_slot = (EVENT_BASE + sync_period) & 255;
+        fault[SYNC * 256 + sync_slot] = 3'd2;
+        expect_frames(2, sync_period, sync_period, 2'd1);
+
         // retrain lane 6 while the others run
         retrain_period = phase_period + 8;
         expect_lane_range(6, retrain_period - 1, retrain_period + 12, 2'd3);
@@ -977,6 +1039,42 @@ module link_tb;
         wait (lane_aligned[6] == 1'b1);
         $display("  lane 6 aligned again in period %0d, tap %0d", period_now(0), lane_taps[42 +: 7]);
         check(period_now(0) < retrain_period + 10, "lane 6 retrained on its own");
+
+        // second header: lane 1 keeps stub 0 of that event and is good after it
+        while (layer_result[(header_slot + 4) & 255] == 2'd0 && period_now(0) < header_period + 9)
+            #100000;
+        later_bad = 0;
+        for (later = 1; later <= 4; later = later + 1)
+            if (layer_result[(header_slot + later) & 255] != 2'd1) later_bad = later_bad + 1;
+        $display("  second header on lane 1 in event %0d (%0d stubs): layer 0 results %0d, then %0d %0d %0d %0d",
+                 EVENT_BASE + header_period, stub_count(1, EVENT_BASE + header_period),
+                 layer_result[header_slot], layer_result[(header_slot + 1) & 255],
+                 layer_result[(header_slot + 2) & 255], layer_result[(header_slot + 3) & 255],
+                 layer_result[(header_slot + 4) & 255]);
+        check(layer_result[header_slot] == 2'd1, "second header in the window: lane 1 bad, stub 0 kept");
+        check(later_bad == 0, "lane 1 complete and good in the next four events");
+
+        // wrong boundary number: sync_err in that event only, phase kept
+        while (frame_sync[(sync_slot + 3) & 255] == 2'd0 && period_now(0) < sync_period + 9)
+            #100000;
+        later_bad = 0;
+        for (later = -1; later <= 3; later = later + 1)
+            if (later != 0 && (status_seen[(sync_slot + later) & 255] != 2'b10
+                               || frame_sync[(sync_slot + later) & 255] != 2'b10))
+                later_bad = later_bad + 1;
+        $display("  wrong boundary number in event %0d: status %b, frame %b, SYNC_ERRORS %0d to %0d",
+                 EVENT_BASE + sync_period, status_seen[sync_slot], frame_sync[sync_slot],
+                 status_errors[(sync_slot - 1) & 255], status_errors[sync_slot]);
+        check(status_seen[sync_slot] == 2'b11 && frame_sync[sync_slot] == 2'b11,
+              "boundary with a wrong event number sets sync_err");
+        check(status_errors[sync_slot] - status_errors[(sync_slot - 1) & 255] == 1,
+              "SYNC_ERRORS counts the wrong event number");
+        check(later_bad == 0, "no sync_err in the events around it");
+        n = 0;
+        for (later = 0; later <= 3; later = later + 1)
+            if (tick_cycle[(sync_slot + later) & 255] - tick_cycle[(sync_slot - 1) & 255] !== 625 * (later + 1))
+                n = n + 1;
+        check(n == 0 && phased, "period counter kept its phase through the wrong number");
 
         // two lanes of different layers and sides lost at once, then every
         // lane of the left side, with lane 5 still dead

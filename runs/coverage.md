@@ -130,6 +130,8 @@ Lines of the changed link files that no run reached in run 3:
 | rtl/link/sync_link.v | 178 | a REPHASE request ended by a boundary that agrees with the counter |
 | rtl/link/track_framer.v | 117 to 121 | the rest of a lead of two to six periods |
 
+The link testbench then gained a case for each of the two link-receiver rows (a second header in the middle of a stub, and a boundary with another event number), each failing on a planted fault; coverage was not run again.
+
 ## Testbenches that fail under Verilator
 
 These pass in Icarus on the same tree and fail in the coverage build. They
