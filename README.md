@@ -47,9 +47,10 @@ make -j4 test
 This lints the RTL of both images, runs the model's unit tests and case
 checks, every unit testbench (link, stub path, match, fit, register file, host
 port, flash unit, spy), the host client's tests, the top-level testbench on the
-ci_short and dead_lane cases against the model, the four-state run, the hold
-and floorplan script checks on small routed designs, the flow-settings check
-and the CI rows of the mutation check. CI runs it through `.ci/run`, which
+ci_short and dead_lane cases, the link and register fault cases and the skew
+window and LATENCY write cases against the model, the four-state run, the
+crossing, routed-net, hold and floorplan script checks on small routed designs,
+the flow-settings check and the CI rows of the mutation check. CI runs it through `.ci/run`, which
 synthesizes the whole design and packs it with nextpnr-ecp5 (`make ci-synth`)
 at the same time. From a clean clone with an empty HOME, `.ci/run` passed in
 15.7 minutes at commit 5d32baf, on a machine that was running a full-size run
@@ -72,6 +73,7 @@ and several simulations at the same time.
 | `make fit-distances-planted` | the duplicate-removal hazard cases on planted faults |
 | `python3 flow/congestion.py` | density per unit of a placed design, and with `--heatmap` the hot tiles of a router2 congestion map |
 | `python3 flow/io_timing.py` | routed pin-to-register delays of a routed design, for doc/timing.rst |
+| `python3 flow/routed_nets.py` | nets of a routed design that have a driver and a load but no routing |
 | `make match-ooc`, `stub-ooc`, `fit-ooc`, `link-ooc-core`, `host-ooc-seeds`, `flash-ooc`, `spy-ooc` | out-of-context timing of a unit |
 
 `make full` writes into build/, which you can point at a cache folder.
@@ -81,11 +83,16 @@ the board.
 
 ## Status
 
-Figures below name the commit and run that made them. Release 1.0 is the
-commit that added runs/full-8.md and this section, with the message
-"Release 1.0". Full run 8 (runs/full-8.md) is its full-size run, from a clean
-clone of commit 09112e8, whose RTL, constraints and flow are those of the
-release. Later commits are listed under "After release 1.0".
+Figures below name the commit and run that made them. The current design is
+version 1.1 (VERSION 0x80000101). Full run 11 (runs/full-11.md) is its
+full-size run, from a clean clone of commit d981479, whose RTL, constraints
+and flow are those of this tree. Later commits change tests and documents
+only.
+
+Release 1.0 (commit a062dc0, full run 8) must not be loaded. nextpnr-ecp5's
+global router left clk_core and clk_host unrouted in its operational image, as
+in full runs 7 and 9, without a message (runs/full-9.md), and its link
+receivers and framer had the faults that the changes since mend.
 
 ### Met
 
@@ -99,21 +106,39 @@ release. Later commits are listed under "After release 1.0".
   the flash unit with table loading and the fallback boot, and the spy capture
   with its SDR SDRAM controller. The fallback image is the same top level with
   OPERATIONAL set to 0.
+* Every net of both images is routed. The probe, SDRAM pin and RGMII receive
+  clocks have their own DCCA, so all ten clocks reach global networks, and
+  `flow/routed_nets.py` passes on every seed of full run 11 and on the
+  fallback. It fails `make full` on an unrouted net, and found exactly
+  clk_core and clk_host among 115,506 nets in full run 9.
+* Hold passes on the operational image, on every clock of every seed of full
+  run 11 (`flow/full_report.py`), and on the fallback.
+* Both link clocks meet 125 MHz on every seed of full run 11 that finished
+  (clk_link_left 151.63 to 153.70 MHz, clk_link_right 143.76 to 146.84 MHz on
+  seeds 1, 2 and 4), as do clk_sdram (141.88 to 144.13 against 100), the
+  receive clock, the reference and the probe clocks (runs/full-11.md). 1,555
+  or 1,556 of the 1,557 crossing checks pass on those seeds. The fallback
+  image meets every clock, its hold check and all 100 crossings, and the
+  bitstream and the 16 MB flash image are assembled by `make full`.
 * The whole design is 46,421 LUT4 equivalents and 44,995 flip-flops after the
-  removals of repeated work, against 58,943 and 55,237 before and the
-  requirements' 53,800 (commit 4dd44d1, runs/resources.md). It places at
-  48,061 LUT4 (57 %). Every seed of full run 7 routed in 843 to 1,174 s of
-  router1. In full run 8 seeds 2, 3 and 4 routed in 881, 1,496 and 1,034 s, and
-  seed 1 was still on its last 173 arcs after 1,468 s when this release was
-  written. The 71 % design routed only after 6,000 s in
-  full run 6 and then missed every datapath clock (runs/full-6.md).
-* Both link clocks meet 125 MHz on the seeds of full run 8 that finished
-  (clk_link_left 135.46 to 140.04 MHz, clk_link_right 137.21 to 144.22 MHz on
-  seeds 2 to 4), as do clk_sdram (139.35 to 142.63 against 100), the receive
-  clock, the reference and the probe clocks (runs/full-8.md). 1,554 to 1,556
-  of the 1,557 crossing checks pass on those seeds. The fallback image meets
-  every clock, its hold check and every crossing, and the bitstream and the
-  16 MB flash image are assembled by `make full`.
+  removals of repeated work, against the requirements' 53,800 (commit 4dd44d1,
+  runs/resources.md). It packs to 48,262 LUT4 (57 %) in full run 11.
+* The link receivers, layer merge, period counter and framer follow the
+  specification where they did not before, each with a top-level test that
+  failed on commit 5fad03c and passes now (`make tests-top-fault-cases` and
+  `make tests-config-writes`, in CI):
+  a second K27.7 inside the window makes the lane bad for that event only; a
+  code error inside a stub ends the lane's stubs before it; a code error in
+  the sync lane's event number sets sync_err; every SKEW_WINDOW from 0 to 63
+  works, written at configuration or while phased, with each event closed once
+  by every layer; a LATENCY write never frames an event twice; VERSION reads
+  0x80000101, and 0x00000101 in the fallback. The link testbench adds a
+  second header in the middle of a stub and a boundary with another event
+  number, each failing on a planted fault.
+* The crossing check requires every launch clock of an input to be named by
+  its rule and a synchronizer's first stage to be driven by one flip-flop, and
+  fails on two planted designs (`make top-checkers`, in CI). `make full` runs
+  it on the fallback too.
 * The combination builder emits one combination in every cycle from the first
   to the last of an event, whatever the list lengths: 276 core cycles from the
   last road to the 256th combination against the budget's 280 (`make
@@ -126,21 +151,24 @@ release. Later commits are listed under "After release 1.0".
   (runs/ooc-fit.md).
 * Out of context at their third-over targets: the match unit 213.77, 204.54,
   216.68 and 213.04 MHz against 200 (commit 4dd44d1, runs/ooc-match.md); the
-  lane receiver 177.21 to 195.81 MHz and the eye scan 192.68 to 203.46 MHz
-  against 167, the layer merge's core side 256.48 to 263.44 MHz against 200
-  (commit 7b47114, runs/ooc-link.md); the host port 169.89 to 179.47 MHz
-  (commit 2bfc2b9, runs/ooc-host.md); the flash unit 192.68 and 175.81 MHz
-  (commit 68f8eb8, runs/ooc-flash.md); the SDRAM controller 138.47 to 147.51
-  MHz against 133 (runs/ooc-spy.md).
-* No late frame: the first whole event after power-up is no longer dropped in
-  the stub path, and LATE_FRAMES reads 0 in every top-level run (22 runs,
-  commit 02776af, runs/late-frame.md). The testbench fails on any late frame.
-* Each reset alone, the twelve reset and fault scenarios and the ten long
-  cases pass in `make tests-top-long` (commit 02776af). A lane that never finds
-  an eye leaves every other lane aligned within the stated 558 µs start-up
-  bound, and two lanes of different layers, or every lane of the right side,
-  come back within the stated 1,111 µs retrain bound while the others keep
-  running (DR-10, DR-11; `tests-top-dead-lane` in CI, and `two_lanes` and `side_right` in `make tests-top-long`, 17 of 17 each on commit 5d32baf).
+  lane receiver 176.2 to 196.6 MHz against 167 (commit 81deae9) and the eye
+  scan 192.68 to 203.46 MHz (commit 7b47114, runs/ooc-link.md); the framer
+  169.61 to 187.23 MHz against 167 (commit 0e4595c); the host port 169.89 to
+  179.47 MHz (commit 2bfc2b9, runs/ooc-host.md); the flash unit 192.68 and
+  175.81 MHz (commit 68f8eb8, runs/ooc-flash.md); the SDRAM controller 138.47
+  to 147.51 MHz against 133 (runs/ooc-spy.md).
+* Full-length runs at the top level: 10,000 nominal and 10,000 busy events
+  back to back match the model frame for frame, every frame in its slot at
+  LATENCY 813, LATE_FRAMES 0 (`make tests-top-full-length`, run D on commit
+  0e4595c, runs/full-length.md). The extra combination after a capped event,
+  which 96 busy events showed in release 1.0, is gone.
+* Every long case and the reset and fault scenarios pass, 24 of 24 (`make
+  tests-top-long`, commit 0e4595c). A lane that never finds an eye leaves every
+  other lane aligned within the stated 558 µs start-up bound, and two lanes of
+  different layers, or every lane of the right side, come back within the
+  stated 1,111 µs retrain bound while the others keep running (DR-10, DR-11).
+  No run shows a late frame, and the testbench fails on any late frame or any
+  event framed twice.
 * The flash unit serves host commands while the core is held in reset and
   loads the tables once it runs, and it sets the QSPI quad-enable bit at
   start-up (`system-long` case tables_without_reference, CI case
@@ -157,10 +185,6 @@ release. Later commits are listed under "After release 1.0".
   (`make tests-fourstate`, in CI).
 * Model: efficiency 0.949 on single tracks, 0.943 nominal and 0.846 busy, fake
   tracks 0.001 and 0.002 per event (runs/rates.md, model commit f3304ec).
-* Full-length runs at the top level: 10,000 nominal events back to back match
-  the model frame for frame, with every frame in its slot, LATENCY 813 and
-  LATE_FRAMES 0 (`make tests-top-full-length`, commit a4c6972,
-  runs/full-length.md). The busy mix does not (see Open).
 * Protocol models of link phasing, host sessions, flash boot and the register
   crossing pass (runs/protocol-models.md).
 * Pins: every port has its site and I/O standard from the Trellis database
@@ -168,47 +192,42 @@ release. Later commits are listed under "After release 1.0".
 * Every live row of the mutation table is caught: the whole table on commit
   5c9539e, and M19 and M20, drawn after M09 and M15 were marked gone, on
   6810449 (runs/mutation.md).
-* Line coverage of the RTL by the testbenches, in Verilator: 98.0 % over the
-  design and 93.0 % or more in every unit (fit 100, match 100, stub 99.7, top
-  99.1, host 98.5, link 98.2, flash 97.9, spy 93.0), with the lines left out
-  and the uncovered functions listed (`make coverage`, working tree over
-  commit 2a2e255, runs/coverage.md). A second run on a later commit did not
-  finish, so the release commit's figure is not measured.
+* Line coverage of the RTL by the testbenches, in Verilator: 98.1 % over the
+  design and 93.0 % or more in every unit (fit 99.5, match 100, stub 99.7, top
+  99.1, host 98.9, link 98.8, flash 97.9, spy 93.0), with the lines left out
+  and not reached listed (`make coverage`, run 3 on commit 0e4595c,
+  runs/coverage.md).
 * Netlist smoke test: the synthesized netlist, simulated with Yosys' cell
   models, runs ci_short through the top-level testbench and matches the model,
-  16 of 16 checks (`make netlist-smoke`, outside CI because synthesis alone
-  takes 10 to 16 minutes, commit d122bc1). It fails on a planted bank fault.
+  16 of 16 checks (`make netlist-smoke`, outside CI, commit d122bc1). It fails
+  on a planted bank fault.
 
 ### Open
 
-* clk_core misses 150 MHz: 129.37, 142.51 and 131.15 MHz on seeds 2 to 4 of
-  full run 8 (135.61 at best in full run 7), limited by the stub path's
-  stub-register to open-hit path (8 LUT levels spread over about 20 rows). clk_host
-  misses 125 MHz: 122.34, 111.15 and 118.54 MHz, on the arbiter's reset into
-  the flash unit and the held bus address into the crossing word's synchronous
-  reset. Seed 1, the committed seed, had not finished routing when this
-  release was written, so it has no figure, and no seed meets every clock.
-  Attempts: the removals of repeated work (run 7), registering the
-  configuration paths (run 8), and the floorplan of the fitters (runs 7 and 8,
-  no clear effect).
-* The probe toggle of the link phase check reaches its samplers in 1.04 to
-  1.39 ns on the right side and 1.13 to 1.69 ns on the left against 1.0 ns
-  (full run 8, seeds 2 to 4). Regions that bound the detector's slice cells
-  stopped the static placer's strict legaliser (doc/floorplan.rst).
-* Hold on the operational image is not checked. nextpnr writes the routed
-  JSON with an empty ROUTING attribute for the clk_core and clk_host nets, so
-  `flow/full_report.py` stops on them (full runs 7 and 8). Where it runs, the
-  hold check takes clock arrivals from the routed clock tree, but the Trellis
-  database has no delay for the global network's pips or the clock buffers,
-  so its skew is structural only (runs/hold-skew.md). The fallback image
-  passes it.
+* clk_core misses 150 MHz: 132.35, 139.66 and 138.06 MHz on seeds 1, 2 and 4
+  of full run 11, limited by the stub path's path from a layer's ended flag to
+  its open-hit count (8 LUT levels). clk_host misses 125 MHz: 120.02, 118.67 and
+  118.65 MHz, on the register file's flash address into the host port's read
+  data and on the bus address into the flash write data. No seed meets every
+  clock. Attempts: the removals of repeated work (run 7), registering the
+  configuration paths (run 8) and the floorplan of the fitters (runs 7 and 8).
+  The figures of runs 7 to 9 (up to 146.89 MHz) were taken with both clocks
+  unrouted, so they are not comparable.
+* The probe toggle of the link phase check reaches its samplers in
+  1.02 to 1.40 ns on the samplers that miss, against 1.0 ns (full run 11, seeds 1, 2 and 4). Regions that bound the detector's
+  slice cells stopped the static placer's strict legaliser
+  (doc/floorplan.rst).
+* The hold check takes clock arrivals from the routed clock tree, but the
+  Trellis database has no delay for the global network's pips or the clock
+  buffers, so its skew is structural only (runs/hold-skew.md).
 * Out of context the stub path reaches 194.6 to 201.9 MHz against 200 after
   seventeen attempts (runs/ooc-stub.md), 201.86, 198.73, 194.59 and 195.58 MHz
   again on commit 4dd44d1, and the fit unit 186.64 to 201.29 MHz against 200
   (commit af3f897) and 179.99 to 186.46 MHz (commit 4dd44d1, one seed stopped)
   after the new duplicate removal (runs/ooc-fit.md). The spy's core side
   reaches 167.64 to 197.16 MHz against 200 and the register file 154.77 and
-  157.43 MHz against 167 (commit a47eef5, runs/ooc-spy.md).
+  157.43 MHz against 167 (commit a47eef5, runs/ooc-spy.md). The layer merge's
+  core side was not run out of context after the tick register of d981479.
 * The fit unit's last result word for a 48-track event comes 86 core cycles
   after its last combination against the budget's 40. The total latency fits
   the 8 µs limit with 1.657 µs to spare at 150 MHz and 0.438 µs at the
@@ -218,44 +237,31 @@ release. Later commits are listed under "After release 1.0".
   4,200, the duplicate removal and track link 5,666 against 2,000, the host
   side with the register file 7,525 against 3,000, and the spy 3,763 against
   2,500 (runs/resources.md).
-* The busy mix of the full-length runs differs from the model in 96 of 10,000
-  events, each with one combination too many (commit a4c6972,
-  runs/full-length.md). After an event reaches the 256-combination cap, a
-  road looked up six cycles before the cap returns in the cycle after the walk
-  is cleared, waits in the builder and goes out as combination 0 of the next
-  event, with another road's stubs. The fix in rtl/stub/stub_path.v came after
-  the release's full-size run and is described under "After release 1.0".
 * Three unit testbenches that pass in Icarus fail under Verilator in the
   coverage build: the link testbench's eye-centre check, the host testbench's
   read in the first cycle after a reset (DR-7 case) and the spy testbench's
-  first access (runs/coverage.md). Their causes were not found.
+  first access (runs/coverage.md), so `make coverage` ends with a failure.
+  Their causes were not found.
 * The netlist smoke test cannot run the reset scenarios, because forcing the
-  register bus does not reach the netlist.
-
-### After release 1.0
-
-* The commit after release 1.0 fixes the extra combination after a capped event: the
-  stub path drops a lookup result that arrives in the cycle after a walk
-  clear, because the layers clear their own lookups a cycle later. The new
-  stub-path case cap_flush fails without the fix (events 1, 3, 5 and 9 carry
-  one extra combination) and passes with it, and `make stub-bench` (304
-  checks) and `make tests-top` (16 checks) pass. The busy windows of the
-  full-length run that differed (events 0x5000 to 0x5089, 20800 to 20919 and
-  27980 to 28099) match the model in the stub-path testbench with the fix.
-  The fix has not been through a full-size run, the stub path's
-  out-of-context run or a full-length rerun.
+  register bus does not reach the netlist, and it was not run after the link
+  changes.
+* The full-length runs, the long runs and coverage ran on commit 0e4595c, one
+  commit before d981479, which adds the tick register in the layer merge. The
+  link testbench, the window sweeps and the top-level fault and
+  configuration-write cases ran on d981479, and CI on the commit named under
+  "Test command".
 
 ## Known issues
 
 | Issue | Reason or figure |
 |---|---|
-| clk_core 129.37 to 142.51 MHz, target 150 MHz | the stub path's stub-register to open-hit path (full runs 7 and 8) |
-| clk_host 111.15 to 122.34 MHz, target 125 MHz | the arbiter's reset into the flash unit's write registers and the bus address into the crossing word (full run 8) |
-| Committed seed without figures | seed 1 of full run 8 was still routing its last arcs when the release was written |
-| Probe toggle 1.04 to 1.69 ns against 1.0 ns | placement of the phase detector; slice-cell regions stop the strict legaliser |
-| Hold not checked on the operational image | nextpnr's routed JSON has no routing for the clk_core and clk_host nets (full runs 7 and 8); the fallback image passes |
+| clk_core 132.35 to 139.66 MHz, target 150 MHz | the stub path's stub-register to open-hit path (full runs 9 to 11) |
+| clk_host 118.65 to 120.02 MHz, target 125 MHz | the register file's held bus address into the flash write data and the arbiter's reset into the flash unit (full runs 8 to 11) |
+| Release 1.0 operational image has no core or host clock | nextpnr-ecp5 0.11 gives clocks that also drive block RAM, multiplier or PLL inputs only global networks 0 to 7 and skips the rest without a message (full runs 7 to 9); fixed since by a DCCA on the four small clocks, which relies on nextpnr routing its own buffers first, and `flow/routed_nets.py` fails any run where that changes |
+| Probe toggle 1.02 to 1.40 ns against 1.0 ns | placement of the phase detector; slice-cell regions stop the strict legaliser |
 | Hold check's clock skew is structural only | the Trellis database has no delay for global-network pips, DCCA, ECLKSYNCB or CLKDIVF, so each is taken at nextpnr's 50 ps or zero (runs/hold-skew.md) |
 | Reference pin reaches its DCCA through general routing | pin A4 takes ten fabric pips (2.2 to 2.5 ns), and both PLLs take their reference through the global network instead of a dedicated input (runs/hold-skew.md) |
+| Some routes finish slowly | two seeds of full run 10 spent over 20 minutes on their last 70 to 250 arcs and were stopped |
 | Stub path out of context 194.59 to 201.86 MHz, target 200 MHz | routing in the road lookup, event descriptor and stub-to-open-hit paths after seventeen attempts (runs/ooc-stub.md) |
 | Fit unit out of context 186.64 to 201.29 MHz, target 200 MHz | ABC maps small cones deeper than written; with the new duplicate removal the unit reached only 179.99 to 186.46 MHz (runs/ooc-fit.md) |
 | Spy core side out of context 167.64 to 197.16 MHz, target 200 MHz | per-layer capture logic (runs/ooc-spy.md) |
@@ -266,6 +272,13 @@ release. Later commits are listed under "After release 1.0".
 | Some top-level accesses still force the register bus | eleven accesses right after a core, link or host reset, which RGMII cannot reach in time, and the Icarus build; forced bank writes do not force bus_master |
 | Shared eye scan limits | a lane set during a pass that ran while its signal was disturbed can sit near the edge of its eye; a DWELL of 2,040 or more stops every scan (11-bit timer) |
 | Cut event after a mid-run core reset relies on the reset flag | it closes in the core with no stubs and no bad lanes; only four reset offsets are tested |
+| First event after phasing refuses early headers | headers before the first tick are refused, which on the left side reaches 3 or 4 cycles after the boundary; later events are not affected |
+| Window written between a boundary and its trailers | the header is judged with the old value and the trailer with the new one, so a lane can be bad and still carry all its stubs, which the specification allows |
+| LATENCY lowered during a run | a lower LATENCY whose slot falls inside the frame on the lanes cuts that frame; an event not yet framed but older than one already sent is dropped, and a lowering past the current position skips events |
+| An off-time K28.1 with an invalid number sets sync_err | the more conservative reading of the specification; not tested separately |
+| Fault tests cover one instance each | the invalid symbol is of the D.x.7 kind only, the sync number error is tested on character 1 only (on character 2 an invalid symbol forms a false comma with the K28.5 after it), the second header on lane 8 at character 4 and mid-stub on lane 1 only, and the two-step LATENCY raise has no case |
+| Skew-window tests rest on two supports | the frame replay stand-in checks only that the testbench applies the scenario, and in skew_window_6 the lanes inside the window cover four layers, so stubs from lanes outside it would show only where they made roads fire |
+| Crossing rules name clocks by part of their net name | a short name such as `clk` would name every clock, and a general rule with `*` further down the file can take an input whose specific rule leaves out a clock |
 | Flash quad-enable write | assumes the W25Q128 status-register layout, a power loss during the one-time QE write is not modelled, and there is no single-line fallback |
 | 20 multipliers per fitter instead of 24 | 80 multiplications per combination in 4 cycles need 20; the requirements' table budgets 96 |
 | Memory contents in synthesis come from generated include files | Yosys cannot place a $readmemh image in an instantiated DP16KD with its output register; CI fails when they are stale |
@@ -276,7 +289,7 @@ release. Later commits are listed under "After release 1.0".
 | ECP5 behaviour on a failed configuration is an assumption | the jump command's opcode is 0x7E as vendor-tool bitstreams carry, while the usage guide's text gives 0xFE |
 | Back-to-back requests are dropped | the host port handles one frame at a time and counts the rest in FRAMES_DROPPED |
 | Spy capture tests reduce the ring in CI | the full 4,096-record ring only in `make spy-bench-full`; a restart in the middle of a split event is not tested |
-| One idle character is broken when the period counter phases | the track lanes' character grid follows the period phase |
-| Busy events after a capped event carry one extra combination in release 1.0 | a road looked up six cycles before the cap survives the walk clear (96 of 10,000 busy events); fixed after the release, not yet run full-size or full-length |
-| Three testbenches fail under Verilator only | link eye-centre check, host DR-7 first-cycle read, spy first access; coverage was not measured on the release commit (runs/coverage.md) |
+| One idle character is broken when the period counter phases or LATENCY changes | the track lanes' character grid follows the period phase and the slot |
+| Three testbenches fail under Verilator only | link eye-centre check, host DR-7 first-cycle read, spy first access (runs/coverage.md) |
+| Constant read in the cycle of its write is not covered | no testbench has a fitter read and a host write of the same constant word in one cycle (rtl/fit/fit_constant_ebr.v 68 to 69) |
 | Board parts not named | the PHY, SDRAM and flash parts, PHY straps and boot pins are assumptions of doc/timing.rst and doc/pins.rst |
