@@ -85,9 +85,9 @@ the board.
 
 Figures below name the commit and run that made them. The current design is
 version 1.1 (VERSION 0x80000101). Full run 11 (runs/full-11.md) is its
-full-size run, from a clean clone of commit d981479, whose RTL, constraints
-and flow are those of this tree. Later commits change tests and documents
-only.
+full-size run, from a clean clone of commit d981479, whose RTL, pin
+constraints and flow are those of this tree. Later commits change tests,
+documents and one crossing rule, which only the check after routing reads.
 
 Release 1.0 (commit a062dc0, full run 8) must not be loaded. nextpnr-ecp5's
 global router left clk_core and clk_host unrouted in its operational image, as
@@ -108,11 +108,11 @@ receivers and framer had the faults that the changes since mend.
   OPERATIONAL set to 0.
 * Every net of both images is routed. The probe, SDRAM pin and RGMII receive
   clocks have their own DCCA, so all ten clocks reach global networks, and
-  `flow/routed_nets.py` passes on every seed of full run 11 and on the
+  `flow/routed_nets.py` passes on seeds 1, 2 and 4 of full run 11 and on the
   fallback. It fails `make full` on an unrouted net, and found exactly
   clk_core and clk_host among 115,506 nets in full run 9.
-* Hold passes on the operational image, on every clock of every seed of full
-  run 11 (`flow/full_report.py`), and on the fallback.
+* Hold passes on the operational image, on every clock of seeds 1, 2 and 4 of
+  full run 11 (`flow/full_report.py`), and on the fallback.
 * Both link clocks meet 125 MHz on every seed of full run 11 that finished
   (clk_link_left 151.63 to 153.70 MHz, clk_link_right 143.76 to 146.84 MHz on
   seeds 1, 2 and 4), as do clk_sdram (141.88 to 144.13 against 100), the

@@ -278,6 +278,32 @@ and 6,202 in runs/resources.md. `unit_resources.py` does not list the scan
 units yet, so it counts them with the top level. The full design was not
 placed or routed with this change.
 
+## After the link fault mends
+
+The lane receiver (one end marker per header, a code error ending the stubs),
+the sync link (boundary counted once its number has arrived), the layer merge
+(once-per-event lane check, close held to mid-period, tick and phase through a
+register) and the framer (record of the last framed event, lane start decoded
+a cycle ahead) were placed alone again, each at its third-over target, with
+`make link-ooc-core link-ooc-lanes` on the tree of commit d981479 and
+`flow/ooc.sh` for the framer on the tree of commit 0e4595c.
+
+| Part, clock | Target | Before, MHz | After, MHz |
+|---|---|---|---|
+| layer link core side, clk_link | 167 | 161.16 to 166.50 | 167.64, 173.16, 171.17, 168.86 |
+| layer link core side, clk_core | 200 | 256.48 to 263.44 | 235.18 to 249.07 |
+| lane receiver with aligner | 167 | 177.2, 192.6, 183.0, 195.8 | 176.24, 196.62, 185.36, 184.23 |
+| eye scan | 167 | 192.68 to 203.46 | 192.68, 203.46, 196.43, 197.94 |
+| framer, clk_link | 167 | 179.4, 183.0, 178.5, 164.6 | 177.87, 170.65, 187.23, 169.61 |
+
+The framer's first version of the mend reached only 149.8 to 168.5 MHz, on the
+lanes' start and byte-count decode into the shift register's reset. Decoding
+the start a cycle ahead and keeping a flag for bytes left brought it above
+the target on every seed. The layer link's clk_link figures before the mend
+are of the same flow on commit 5fad03c; it now clears the target on all four
+seeds by 0.6 to 6.2 MHz. The sync link was placed only with a stand-in for its
+pad, at 177.8 to 187.9 MHz against 173.2 to 189.8 before.
+
 ## Not covered
 
 The sync lane's period counter and the period crossing were not timed alone;
