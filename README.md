@@ -151,9 +151,10 @@ receivers and framer had the faults that the changes since mend.
   (runs/ooc-fit.md).
 * Out of context at their third-over targets: the match unit 213.77, 204.54,
   216.68 and 213.04 MHz against 200 (commit 4dd44d1, runs/ooc-match.md); the
-  lane receiver 176.2 to 196.6 MHz against 167 (commit 81deae9) and the eye
-  scan 192.68 to 203.46 MHz (commit 7b47114, runs/ooc-link.md); the framer
-  169.61 to 187.23 MHz against 167 (commit 0e4595c); the host port 169.89 to
+  layer link 167.64 to 173.16 MHz on clk_link against 167 and 235.18 to
+  249.07 MHz on clk_core against 200, the lane receiver 176.24 to 196.62 MHz
+  and the eye scan 192.68 to 203.46 MHz against 167 (commit d981479), and the
+  framer 169.61 to 187.23 MHz against 167 (commit 0e4595c, runs/ooc-link.md); the host port 169.89 to
   179.47 MHz (commit 2bfc2b9, runs/ooc-host.md); the flash unit 192.68 and
   175.81 MHz (commit 68f8eb8, runs/ooc-flash.md); the SDRAM controller 138.47
   to 147.51 MHz against 133 (runs/ooc-spy.md).
@@ -226,8 +227,7 @@ receivers and framer had the faults that the changes since mend.
   (commit af3f897) and 179.99 to 186.46 MHz (commit 4dd44d1, one seed stopped)
   after the new duplicate removal (runs/ooc-fit.md). The spy's core side
   reaches 167.64 to 197.16 MHz against 200 and the register file 154.77 and
-  157.43 MHz against 167 (commit a47eef5, runs/ooc-spy.md). The layer merge's
-  core side was not run out of context after the tick register of d981479.
+  157.43 MHz against 167 (commit a47eef5, runs/ooc-spy.md).
 * The fit unit's last result word for a 48-track event comes 86 core cycles
   after its last combination against the budget's 40. The total latency fits
   the 8 µs limit with 1.657 µs to spare at 150 MHz and 0.438 µs at the
