@@ -18,6 +18,7 @@ MODELS = {
     "DP16KD": "tb/top/netlist_dp16kd.v",
     "MULT18X18D": "tb/fit/MULT18X18D.v",
     "CLKDIVF": "tb/prims/CLKDIVF.v",
+    "DCCA": "tb/prims/DCCA.v",
     "DELAYF": "tb/prims/DELAYF.v",
     "ECLKSYNCB": "tb/prims/ECLKSYNCB.v",
     "EHXPLLL": "tb/prims/EHXPLLL.v",

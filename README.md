@@ -53,8 +53,8 @@ crossing, routed-net, hold and floorplan script checks on small routed designs,
 the flow-settings check and the CI rows of the mutation check. CI runs it through `.ci/run`, which
 synthesizes the whole design and packs it with nextpnr-ecp5 (`make ci-synth`)
 at the same time. From a clean clone with an empty HOME, `.ci/run` passed in
-15.7 minutes at commit 5d32baf, on a machine that was running a full-size run
-and several simulations at the same time.
+9.4 minutes at commit f63a12e, on a machine that was running a full-size run
+and the netlist smoke test at the same time.
 
 ## Other targets
 
@@ -118,8 +118,9 @@ receivers and framer had the faults that the changes since mend.
   seeds 1, 2 and 4), as do clk_sdram (141.88 to 144.13 against 100), the
   receive clock, the reference and the probe clocks (runs/full-11.md). 1,555
   or 1,556 of the 1,557 crossing checks pass on those seeds. The fallback
-  image meets every clock, its hold check and all 100 crossings, and the
-  bitstream and the 16 MB flash image are assembled by `make full`.
+  image meets every clock and its hold check, and all 100 crossings with the
+  corrected rule, and `make full` assembled the bitstream of seed 1 and the
+  16 MB flash image. Seed 3 was stopped on its last 81 arcs.
 * The whole design is 46,421 LUT4 equivalents and 44,995 flip-flops after the
   removals of repeated work, against the requirements' 53,800 (commit 4dd44d1,
   runs/resources.md). It packs to 48,262 LUT4 (57 %) in full run 11.
@@ -261,7 +262,7 @@ receivers and framer had the faults that the changes since mend.
 | Probe toggle 1.02 to 1.40 ns against 1.0 ns | placement of the phase detector; slice-cell regions stop the strict legaliser |
 | Hold check's clock skew is structural only | the Trellis database has no delay for global-network pips, DCCA, ECLKSYNCB or CLKDIVF, so each is taken at nextpnr's 50 ps or zero (runs/hold-skew.md) |
 | Reference pin reaches its DCCA through general routing | pin A4 takes ten fabric pips (2.2 to 2.5 ns), and both PLLs take their reference through the global network instead of a dedicated input (runs/hold-skew.md) |
-| Some routes finish slowly | two seeds of full run 10 spent over 20 minutes on their last 70 to 250 arcs and were stopped |
+| Some routes finish slowly | two seeds of full run 10 and seed 3 of full run 11 spent 20 minutes or more on their last 70 to 250 arcs and were stopped |
 | Stub path out of context 194.59 to 201.86 MHz, target 200 MHz | routing in the road lookup, event descriptor and stub-to-open-hit paths after seventeen attempts (runs/ooc-stub.md) |
 | Fit unit out of context 186.64 to 201.29 MHz, target 200 MHz | ABC maps small cones deeper than written; with the new duplicate removal the unit reached only 179.99 to 186.46 MHz (runs/ooc-fit.md) |
 | Spy core side out of context 167.64 to 197.16 MHz, target 200 MHz | per-layer capture logic (runs/ooc-spy.md) |

@@ -14,9 +14,8 @@ receive FIFO, which commit 075222a corrected after this run (below).
 | Router1, s | 496 | 489 | 639 |
 | Whole place and route, s | 1,283 | 1,153 | 1,412 |
 
-The design packs to 48,262 LUT4 (57 %) and 44,582 flip-flops. Seed 3 was
-still on its last 102 arcs after 1,119 s of routing when this record was
-written (see the end). Every net of seeds 1, 2 and 4 and of the fallback is
+The design packs to 48,262 LUT4 (57 %) and 44,582 flip-flops. Seed 3 did not
+finish routing (see the end). Every net of seeds 1, 2 and 4 and of the fallback is
 routed (`flow/routed_nets.py`), with the ten clocks on global networks 0 to 9.
 
 ## Clocks and checks
@@ -72,8 +71,28 @@ flow/crossings.py` on the routed designs of this run gives 1,556, 1,555 and
 bound: 1.20 ns on seed 1, 1.02 and 1.19 ns on seed 2, 1.13 and 1.40 ns on
 seed 4.
 
-## Seed 3
+The same rule failed 70 of the fallback's 100 crossing inputs in `make full`
+(30 passed), which is the first run of the new fallback step. With the
+corrected rule the fallback passes 100 of 100.
 
-Seed 3 had not finished routing when this record was first written.
+## Seed 3 and the end of the run
+
+Seed 3 placed like the others and then crawled through its last arcs: 147 left
+after 641 s of routing, 102 after 1,119 s and 81 after 2,049 s. It was
+stopped after 2,861 s in all, so it has no figures. `make full` then reported
+every seed, failed on seed 3's missing files and on the clock and crossing
+misses above, and assembled the bitstream of seed 1 and the 16 MB flash image:
+
+```
+full: seed 3, rc=2 seconds=2861
+  routed_nets: FAIL, cannot read build/full/seed3/routed.json
+full: fallback, rc=0 seconds=85
+  routed_nets: PASS, 0 unrouted
+full_report: PASS, 0 clock, hold or link phase check(s) failed
+full: bitstream build/full/l1tf.bit
+full: flash image build/full/flash.bin
+full: FAIL, seeds 1 2 3 4, reports in build/full/seed*/
+```
+
 
 The placement picture is runs/full-11.png (seed 1).
