@@ -191,8 +191,10 @@ cycles without a K28.5.
 Output frames
 ~~~~~~~~~~~~~
 
-The frame of an event starts exactly LATENCY link cycles after the period
-boundary at which its trailer ended (:doc:`formats`, Output frame). The
+The frame of an event starts LATENCY link cycles after the period boundary at
+which its trailer ended, plus the fixed offset at the pins given under
+"Latency and cycle budget" (:doc:`formats`, Output frame). An event has at
+most one frame, also when LATENCY is written during a run. The
 longest frame is 201 characters per lane, 4.02 µs, so frames never overlap. A
 frame whose results have not reached the framer at its slot goes out empty
 with the late flag, and LATE_FRAMES counts it. At grade 8 with the default
