@@ -36,7 +36,7 @@ awk '/^module TRELLIS_IO\(/ {skip = 1} !skip {print} skip && /^endmodule/ {skip 
 [ "$(grep -c '^module TRELLIS_IO' "$out/common_sim.vh")" = 0 ] && [ "$(grep -c '^module TRELLIS_FF' "$out/common_sim.vh")" = 1 ] \
     || fail "TRELLIS_IO could not be taken out of a copy of common_sim.vh"
 models="$out/common_sim.vh $cells/ccu2c_sim.vh tb/top/netlist_trellis_io.v $(yosys-config --datdir)/simcells.v tb/top/netlist_dp16kd.v tb/fit/MULT18X18D.v
-    tb/prims/CLKDIVF.v tb/prims/DELAYF.v tb/prims/ECLKSYNCB.v tb/prims/EHXPLLL.v tb/prims/IDDRX1F.v
+    tb/prims/CLKDIVF.v tb/prims/DCCA.v tb/prims/DELAYF.v tb/prims/ECLKSYNCB.v tb/prims/EHXPLLL.v tb/prims/IDDRX1F.v
     tb/prims/IDDRX2F.v tb/prims/ODDRX2F.v rtl/top/sim/ODDRX1F.v rtl/top/sim/USRMCLK.v"
 # Compile the C++ without optimization to keep the build short. At -O0 it takes about 7 minutes,
 # while an -Os build of the same code was stopped unfinished after 6.
