@@ -201,8 +201,9 @@ receivers and framer had the faults that the changes since mend.
   runs/coverage.md).
 * Netlist smoke test: the synthesized netlist, simulated with Yosys' cell
   models, runs ci_short through the top-level testbench and matches the model,
-  16 of 16 checks (`make netlist-smoke`, outside CI, commit d122bc1). It fails
-  on a planted bank fault.
+  18 of 18 checks in 1,221 s (`make netlist-smoke`, outside CI, in a clone of
+  commit c2a7612 with the DCCA model that commit 7d57bea adds to the script's
+  list). It fails on a planted bank fault (commit d122bc1).
 
 ### Open
 
@@ -244,8 +245,7 @@ receivers and framer had the faults that the changes since mend.
   first access (runs/coverage.md), so `make coverage` ends with a failure.
   Their causes were not found.
 * The netlist smoke test cannot run the reset scenarios, because forcing the
-  register bus does not reach the netlist, and it was not run after the link
-  changes.
+  register bus does not reach the netlist.
 * The full-length runs, the long runs and coverage ran on commit 0e4595c, one
   commit before d981479, which adds the tick register in the layer merge. The
   link testbench, the window sweeps and the top-level fault and
