@@ -202,8 +202,8 @@ receivers and framer had the faults that the changes since mend.
 * Netlist smoke test: the synthesized netlist, simulated with Yosys' cell
   models, runs ci_short through the top-level testbench and matches the model,
   18 of 18 checks in 1,221 s (`make netlist-smoke`, outside CI, in a clone of
-  commit c2a7612 with the DCCA model that commit 7d57bea adds to the script's
-  list). It fails on a planted bank fault (commit d122bc1).
+  commit 075222a with the DCCA model that commits c2a7612 and 7d57bea add to
+  the script's lists). It fails on a planted bank fault (commit d122bc1).
 
 ### Open
 
