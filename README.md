@@ -209,17 +209,17 @@ receivers and framer had the faults that the changes since mend.
 
 * clk_core misses 150 MHz: 132.35, 139.66 and 138.06 MHz on seeds 1, 2 and 4
   of full run 11, limited by the stub path's path from a layer's ended flag to
-  its open-hit count (8 LUT levels). clk_host misses 125 MHz: 120.02, 118.67 and
+  its open-hit count (7.56 ns, 17 steps of the timing report). clk_host misses 125 MHz: 120.02, 118.67 and
   118.65 MHz, on the register file's flash address into the host port's read
   data and on the bus address into the flash write data. No seed meets every
   clock. Attempts: the removals of repeated work (run 7), registering the
   configuration paths (run 8) and the floorplan of the fitters (runs 7 and 8).
   The figures of runs 7 to 9 (up to 146.89 MHz) were taken with both clocks
   unrouted, so they are not comparable.
-* The probe toggle of the link phase check reaches its samplers in
-  1.02 to 1.40 ns on the samplers that miss, against 1.0 ns (full run 11, seeds 1, 2 and 4). Regions that bound the detector's
-  slice cells stopped the static placer's strict legaliser
-  (doc/floorplan.rst).
+* The probe toggle of the link phase check reaches the samplers that miss in
+  1.02 to 1.40 ns against 1.0 ns (full run 11, seeds 1, 2 and 4). Regions
+  that bound the detector's slice cells stopped the static placer's strict
+  legaliser (doc/floorplan.rst).
 * The hold check takes clock arrivals from the routed clock tree, but the
   Trellis database has no delay for the global network's pips or the clock
   buffers, so its skew is structural only (runs/hold-skew.md).
