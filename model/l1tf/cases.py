@@ -49,8 +49,13 @@ class Case:
     def add(self, event, lanes, bad_crc=(), down=()):
         """Run one period through the link front end and the datapath."""
         event &= 0xFFFF
-        period = period_characters(event, lanes, bad_crc, down)
-        event_input = decode_period(period[:formats.DATA_LANES], event, period[formats.DATA_LANES])
+        return self.add_period(event, period_characters(event, lanes, bad_crc, down))
+
+    def add_period(self, event, period, taken=None):
+        """Run one period given as 13 character lists, or the lists in taken where the event must
+        take other characters than those sent."""
+        taken = period if taken is None else taken
+        event_input = decode_period(taken[:formats.DATA_LANES], event, taken[formats.DATA_LANES])
         result = self.emulator.run(event_input)
         self.periods.append(period)
         self.inputs.append(event_input)
@@ -575,6 +580,17 @@ def summary_rows(case):
     return rows
 
 
+def summary_table(rows):
+    """The rows of summary_rows as a reStructuredText table, ending with a newline."""
+    header = ("Event", "Stubs", "Fired", "Kept", "Combinations", "Fitted", "Passed", "Tracks", "Flags")
+    table = [header] + [tuple(str(v) for v in row) for row in rows]
+    widths = [max(len(row[i]) for row in table) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip() for row in table[1:]]
+    return "\n".join(lines + [rule]) + "\n"
+
+
 def write_readme(path, commit, built):
     lines = [
         "Test cases",
@@ -588,15 +604,6 @@ def write_readme(path, commit, built):
         "",
     ]
     for name, (description, rows) in built.items():
-        lines += [name, "-" * len(name), "", description, ""]
-        header = ("Event", "Stubs", "Fired", "Kept", "Combinations", "Fitted", "Passed", "Tracks", "Flags")
-        table = [header] + [tuple(str(v) for v in row) for row in rows]
-        widths = [max(len(row[i]) for row in table) for i in range(len(header))]
-        rule = "  ".join("=" * w for w in widths)
-        lines.append(rule)
-        lines.append("  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip())
-        lines.append(rule)
-        lines += ["  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip() for row in table[1:]]
-        lines += [rule, ""]
+        lines += [name, "-" * len(name), "", description, "", summary_table(rows)]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
