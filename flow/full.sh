@@ -35,35 +35,29 @@ echo "full: fallback image, synthesis, place and route, seed $committed"
 pids+=($!)
 for pid in "${pids[@]}"; do wait "$pid"; done
 
-# report every seed before judging any
-for seed in "${seeds[@]}"; do
-    dir=$out/seed$seed
-    echo "full: seed $seed, $(tail -1 "$out/pnr$seed.out")"
-    grep -q "^rc=0 " "$out/pnr$seed.out" || status=1
+# check one routed image: routing of every net, clocks, hold and crossings
+check_image() {
+    local dir=$1; shift
     python3 flow/routed_nets.py "$dir/routed.json" > "$dir/routed_nets.txt" 2>&1 || status=1
     echo "  $(tail -1 "$dir/routed_nets.txt")"
-    python3 flow/full_report.py --link-phase "$dir" > "$dir/summary.txt" 2>&1 || status=1
+    python3 flow/full_report.py "$@" "$dir" > "$dir/summary.txt" 2>&1 || status=1
     cat "$dir/summary.txt"
-    if [ -f "$dir/routed.json" ]; then
-        python3 flow/crossings.py --routed "$dir/routed.json" --report "$dir/report.json" --log "$dir/pnr.log" \
-            --rules constraints/crossings.txt > "$dir/crossings.txt" 2>&1 || status=1
-        echo "  crossings: $(tail -1 "$dir/crossings.txt")"
-    else
-        echo "  crossings: FAIL, no routed design"
-        status=1
-    fi
+    python3 flow/crossings.py --routed "$dir/routed.json" --report "$dir/report.json" --log "$dir/pnr.log" \
+        --rules constraints/crossings.txt > "$dir/crossings.txt" 2>&1 || status=1
+    echo "  crossings: $(tail -1 "$dir/crossings.txt")"
+}
+
+# report every seed before judging any
+for seed in "${seeds[@]}"; do
+    echo "full: seed $seed, $(tail -1 "$out/pnr$seed.out")"
+    grep -q "^rc=0 " "$out/pnr$seed.out" || status=1
+    check_image "$out/seed$seed" --link-phase
 done
 
 # fallback image
 echo "full: fallback, $(tail -1 "$out/fallback.out")"
 grep -q "^rc=0 " "$out/fallback.out" || status=1
-python3 flow/routed_nets.py "$out/fallback/routed.json" > "$out/fallback/routed_nets.txt" 2>&1 || status=1
-echo "  $(tail -1 "$out/fallback/routed_nets.txt")"
-python3 flow/full_report.py "$out/fallback" > "$out/fallback/summary.txt" 2>&1 || status=1
-cat "$out/fallback/summary.txt"
-python3 flow/crossings.py --routed "$out/fallback/routed.json" --report "$out/fallback/report.json" --log "$out/fallback/pnr.log" \
-    --rules constraints/crossings.txt > "$out/fallback/crossings.txt" 2>&1 || status=1
-echo "  crossings: $(tail -1 "$out/fallback/crossings.txt")"
+check_image "$out/fallback"
 
 # placement picture and bitstream of the committed seed
 python3 flow/placement_png.py "$out/seed$committed/routed.json" "$out/placement.png" || status=1
