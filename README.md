@@ -53,8 +53,7 @@ crossing, routed-net, hold and floorplan script checks on small routed designs,
 the flow-settings check and the CI rows of the mutation check. CI runs it through `.ci/run`, which
 synthesizes the whole design and packs it with nextpnr-ecp5 (`make ci-synth`)
 at the same time. From a clean clone with an empty HOME, `.ci/run` passed in
-9.4 minutes at commit f63a12e, on a machine that was running a full-size run
-and the netlist smoke test at the same time.
+7.8 minutes at commit 2e279f2.
 
 ## Other targets
 
