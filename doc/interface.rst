@@ -128,9 +128,9 @@ Control and configuration
 Address   Name             Type  Reset       Content
 ========  ===============  ====  ==========  ==================================================
 0x000000  ID               RO    0x4C315446
-0x000004  VERSION          RO    0x80000101  bits 15:8 major and 7:0 minor design version
+0x000004  VERSION          RO    0x80000102  bits 15:8 major and 7:0 minor design version
                                              (1.1), bit 31 set in the operational image
-                                             (0x00000101 in the fallback)
+                                             (0x00000102 in the fallback)
 0x000008  CONTROL          W                 self-clearing: bit 0 RUN_START, bit 1 REPHASE,
                                              bit 2 CLEAR_COUNTERS, bit 3 CORE_RESET, bit 4
                                              LINK_RESET
@@ -373,9 +373,10 @@ resource.
      - The value reaches its unit within a few cycles of that unit's clock, not at an
        event boundary, and the events in flight may be processed with either value. A new
        LATENCY moves the slot at once, and the character grid of the track lanes with it,
-       which breaks at most one idle character on each lane, as phasing does. A lower
-       LATENCY whose slot falls inside the frame on the lanes cuts that frame. An event
-       is framed at most once, so an event already framed is not framed again at the new
+       which breaks at most one idle character on each lane, as phasing does. A frame that
+       has started on the lanes is always sent whole. An event whose slot at a lower
+       LATENCY falls inside that frame, or has already passed, is not framed. An event is
+       framed at most once, so an event already framed is not framed again at the new
        slot. Change them between runs, then write RUN_START.
    * - Counter read while it counts
      - The read counts every event whose pulse reached the host clock before the read

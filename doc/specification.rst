@@ -96,9 +96,9 @@ The accepted range is 2 × SKEW_WINDOW + 1 link cycles long. On the right side
 it is −SKEW_WINDOW to +SKEW_WINDOW, shifted as a whole by less than one link
 cycle either way, because each lane delivers its characters on the 4-bit word
 grid that its own DELAYF setting gives. The left-side lanes see the boundary
-through a synchronizer from link_right. Its fixed delay is taken out, and the
-rest shifts their range by less than two link cycles earlier or one link cycle
-later. A lane is bad for an event, and its bit is set in bad_lanes, when any
+through a synchronizer from link_right. The counter sends their tick ahead by
+the synchronizer's fixed delay, and the rest shifts their range by less than
+two link cycles earlier or one link cycle later. A lane is bad for an event, and its bit is set in bad_lanes, when any
 of these holds:
 
 * the lane was not aligned when the event's window opened,

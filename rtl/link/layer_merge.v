@@ -46,8 +46,9 @@ module layer_merge #(
 
     // Period position, counted from the estimated boundary. It wraps by
     // itself and each tick loads it again, a cycle later, with the same
-    // value. The left side's tick comes four cycles after the boundary, so
-    // its windows up to that tick rest on the wrap alone.
+    // value. Both sides' ticks come TICK_LAG cycles after the boundary, the
+    // left one sent ahead through the period crossing, so in the first event
+    // after phasing both sides take headers from one cycle after it.
     reg  [9:0]  position;
     reg  [1:0]  current_tag;
     reg         period_end, check_due, window_held;

@@ -13,6 +13,8 @@ module sync_link (
     input  wire        phase_command,
     output reg         tick,
     output reg  [15:0] tick_event,
+    output reg         tick_ahead,
+    output reg  [15:0] tick_ahead_event,
     output reg         phased,
     output wire [9:0]  period_position,
     output wire        sync_aligned,
@@ -30,6 +32,13 @@ module sync_link (
     // A boundary counts only once its number has arrived, which is by cycle 6
     // for an on-time K28.1, so the period's boundary is checked in cycle 8.
     localparam [9:0] BOUNDARY_CHECK = 10'd8;
+
+    // The tick for the other link domain leaves TICK_AHEAD cycles before the
+    // boundary with the number of the event that starts there. The period
+    // crossing takes four cycles, so it arrives one cycle after the boundary,
+    // as tick does here, and the first event after phasing has the same
+    // window on both sides.
+    localparam [9:0] TICK_AHEAD = 10'd4;
 
     // lane
     wire [3:0] bits;
@@ -102,6 +111,11 @@ module sync_link (
     end
     assign sync_errors = error_gray;
     assign period_position = count;
+
+    always @(posedge clk_link) begin
+        tick_ahead <= !rst_link && phased && count_next == PERIOD - TICK_AHEAD;
+        tick_ahead_event <= tick_event + 16'd1;
+    end
 
     always @(posedge clk_link) begin
         tick <= 1'b0;

@@ -131,10 +131,24 @@ module track_framer #(
     reg         prepare, grid_mark, event_new;
     wire [1:0]  lane_sending;
     wire        at_lead = period_position == lead_before;
+
+    // A frame is busy from its prepare until its last character, K28.5, has
+    // been chosen on both lanes. A prepare point that falls inside it, which
+    // only a lower LATENCY written during the frame can bring, frames nothing
+    // and leaves the character grid alone, so every frame that starts on the
+    // lanes is sent whole. Its event is not framed, as an event whose new
+    // slot has passed. At a steady LATENCY the longest frame ends about 100
+    // cycles before the next prepare point.
+    reg         frame_busy;
+    reg         lanes_start;
+    reg         preparing, fetching;
+    always @(posedge clk_link)
+        frame_busy <= !rst_link && (prepare || preparing || fetching || lanes_start || lane_sending != 2'b00);
+
     always @(posedge clk_link) begin
         lead_before <= lead_rest == 10'd0 ? PERIOD - 1 : lead_rest - 10'd1;
-        grid_mark <= at_lead && (event_new || lane_sending == 2'b00);
-        prepare <= !rst_link && phased && ticks > lead_periods + 3'd1 && at_lead && event_new;
+        grid_mark <= at_lead && !frame_busy;
+        prepare <= !rst_link && phased && ticks > lead_periods + 3'd1 && at_lead && event_new && !frame_busy;
     end
 
     // Event of a frame found three cycles ahead, so that the slot search
@@ -173,7 +187,6 @@ module track_framer #(
     reg  [15:0] frame_event;
     reg  [6:0]  frame_tracks;
     reg  [4:0]  timer;
-    reg         preparing;
 
     integer s;
     always @(posedge clk_link) begin
@@ -283,7 +296,7 @@ module track_framer #(
 
     reg  [63:0] buffer_word, buffer_held, crc_shift;
     reg  [6:0]  fetch_index;
-    reg         fetching, fetch_data, fetch_wait, crc_busy;
+    reg         fetch_data, fetch_wait, crc_busy;
     reg  [1:0]  crc_steps;
     reg  [31:0] crc;
     reg  [63:0] next_word [0:1];
@@ -387,8 +400,8 @@ module track_framer #(
     // Group two characters per lane every five cycles. The grid is set in
     // every period at the frame position, also before the first frame, so
     // the first frame after phasing does not break the idle stream. A
-    // barred prepare point leaves the grid alone while a lane sends, so a
-    // LATENCY raise never splits the characters of the frame on the pins.
+    // prepare point inside a busy frame leaves the grid alone, so a LATENCY
+    // write never splits the characters of the frame on the pins.
     reg  [2:0] phase;
     always @(posedge clk_link)
         if (rst_link)
@@ -402,7 +415,6 @@ module track_framer #(
         frame_start <= preparing && timer == PREPARE - 1;
 
     // start the lanes at timer 9, decoded a cycle ahead
-    reg lanes_start;
     always @(posedge clk_link)
         lanes_start <= preparing && timer == 5'd8 && !prepare;
 

@@ -375,8 +375,8 @@ module l1tf_top #(
             /* verilator lint_off PINCONNECTEMPTY */
 
             // period counter and sync lane, right side
-            wire        tick_right, tick_left;
-            wire [15:0] tick_event_right, tick_event_left;
+            wire        tick_right, tick_left, tick_ahead;
+            wire [15:0] tick_event_right, tick_event_left, tick_ahead_event;
             wire        phased_left;
             wire        sync_aligned;
             wire [9:0]  period_position;
@@ -436,6 +436,8 @@ module l1tf_top #(
                 .phase_command   (phase_command),
                 .tick            (tick_right),
                 .tick_event      (tick_event_right),
+                .tick_ahead      (tick_ahead),
+                .tick_ahead_event (tick_ahead_event),
                 .period_position (period_position),
                 .phased          (phased),
                 .sync_aligned    (sync_aligned),
@@ -448,12 +450,12 @@ module l1tf_top #(
                 .self_phasing    (self_phasing)
             );
 
-            // period tick into the left link domain
+            // period tick into the left link domain, sent ahead by the crossing's delay
             period_crossing left_period (
                 .clk_source    (clk_link_right),
                 .rst_source    (rst_period_right),
-                .tick          (tick_right),
-                .tick_event    (tick_event_right),
+                .tick          (tick_ahead),
+                .tick_event    (tick_ahead_event),
                 .phased        (phased),
                 .clk_target    (clk_link_left),
                 .rst_target    (rst_period_left),
@@ -490,11 +492,11 @@ module l1tf_top #(
                     .out (phased_layer)
                 );
 
-                // The right tick comes one cycle after the boundary and the left one about four more
-                // cycles later, through the period crossing.
+                // The tick comes one cycle after the boundary on both sides, on the left within the
+                // crossing's spread of about a cycle either way.
                 layer_link #(
                     .LAYER    (layer),
-                    .TICK_LAG (RIGHT ? 1 : 5)
+                    .TICK_LAG (1)
                 ) link (
                     .clk_edge        (RIGHT ? eclk_right : eclk_left),
                     .clk_link        (RIGHT ? clk_link_right : clk_link_left),

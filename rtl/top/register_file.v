@@ -2,7 +2,7 @@
 `default_nettype none
 
 module register_file #(
-    parameter [15:0] VERSION        = 16'h0101,
+    parameter [15:0] VERSION        = 16'h0102,
     parameter        ACCESS_TIMEOUT = 128,
     parameter        OPERATIONAL    = 0
 ) (

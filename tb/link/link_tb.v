@@ -318,12 +318,15 @@ module link_tb;
         .lane_control({scan_control[47:24], sync_scan_control}), .shared(scan_shared_right)
     );
 
+    wire        tick_ahead;
+    wire [15:0] tick_ahead_event;
     sync_link sync (
         .clk_edge(eclk_right), .clk_link(clk_right), .rst_link(rst_link_right),
         .sync_pad(lane_serial[SYNC]), .scan_shared(scan_shared_right),
         .scan_control(sync_scan_control), .scan_status(sync_scan_status),
         .clk_host(clk_host), .phase_command(phase_command),
-        .tick(tick), .tick_event(tick_event), .phased(phased), .period_position(period_position),
+        .tick(tick), .tick_event(tick_event), .tick_ahead(tick_ahead), .tick_ahead_event(tick_ahead_event),
+        .phased(phased), .period_position(period_position),
         .sync_aligned(sync_aligned),
         .sync_tap(sync_tap), .sync_retrain(), .status_valid(status_valid), .status_event(status_event),
         .status_error(status_error), .sync_errors(sync_error_gray)
@@ -332,8 +335,8 @@ module link_tb;
     wire        left_tick, left_phased;
     wire [15:0] left_event;
     period_crossing crossing (
-        .clk_source(clk_right), .rst_source(rst_link_right), .tick(tick),
-        .tick_event(tick_event), .phased(phased), .clk_target(clk_left),
+        .clk_source(clk_right), .rst_source(rst_link_right), .tick(tick_ahead),
+        .tick_event(tick_ahead_event), .phased(phased), .clk_target(clk_left),
         .rst_target(rst_link_left), .target_tick(left_tick), .target_event(left_event),
         .target_phased(left_phased)
     );
@@ -352,7 +355,7 @@ module link_tb;
         for (layer = 0; layer < 6; layer = layer + 1) begin : layers
             layer_link #(
                 .LAYER(layer),
-                .TICK_LAG(layer < 3 ? 5 : 1)
+                .TICK_LAG(1)
             ) link (
                 .clk_edge(layer < 3 ? eclk_left : eclk_right),
                 .clk_link(layer < 3 ? clk_left : clk_right),

@@ -2000,7 +2000,7 @@ module top_tb;
         // read VERSION in the design builds only, because the stand-in has none
         read_register(ADDRESS_VERSION, value);
         $display("top_tb: VERSION %h", value);
-        check(value == 32'h8000_0101 && bus_status == 0, "VERSION reads 80000101");
+        check(value == 32'h8000_0102 && bus_status == 0, "VERSION reads 80000102");
 `endif
         if (id_only)
             finish;

@@ -274,7 +274,7 @@ module register_file_tb;
 
         $display("identity and defaults");
         access(0, 24'h000000, 0); check(status == 0 && read_data == 32'h4C315446, "ID");
-        access(0, 24'h000004, 0); check(status == 0 && read_data == 32'h8000_0101, "VERSION reads 80000101 in the operational image");
+        access(0, 24'h000004, 0); check(status == 0 && read_data == 32'h8000_0102, "VERSION reads 80000102 in the operational image");
         access(0, 24'h000010, 0); check(read_data == 813, "LATENCY default 813");
         access(0, 24'h000014, 0); check(read_data == 2048, "CHI2_CUT_6 default 2048");
         access(0, 24'h000018, 0); check(read_data == 1536, "CHI2_CUT_5 default 1536");

@@ -83,10 +83,12 @@ the board.
 ## Status
 
 Figures below name the commit and run that made them. The current design is
-version 1.1 (VERSION 0x80000101). Full run 11 (runs/full-11.md) is its
-full-size run, from a clean clone of commit d981479, whose RTL, pin
-constraints and flow are those of this tree. Later commits change tests,
-documents and one crossing rule, which only the check after routing reads.
+version 1.2 (VERSION 0x80000102). It differs from version 1.1 in the framer,
+which sends every started frame whole when LATENCY is lowered during it, and
+in the tick of the left side, which the period counter now sends ahead so that
+the first event after phasing takes on-time headers on both sides. Version 1.2
+has not been laid out yet. The layout figures below are from full run 11
+(runs/full-11.md) of version 1.1, from a clean clone of commit d981479.
 
 Release 1.0 (commit a062dc0, full run 8) must not be loaded. nextpnr-ecp5's
 global router left clk_core and clk_host unrouted in its operational image, as
@@ -272,9 +274,8 @@ receivers and framer had the faults that the changes since mend.
 | Some top-level accesses still force the register bus | eleven accesses right after a core, link or host reset, which RGMII cannot reach in time, and the Icarus build; forced bank writes do not force bus_master |
 | Shared eye scan limits | a lane set during a pass that ran while its signal was disturbed can sit near the edge of its eye; a DWELL of 2,040 or more stops every scan (11-bit timer) |
 | Cut event after a mid-run core reset relies on the reset flag | it closes in the core with no stubs and no bad lanes; only four reset offsets are tested |
-| First event after phasing refuses early headers | headers before the first tick are refused, which on the left side reaches 3 or 4 cycles after the boundary; later events are not affected |
 | Window written between a boundary and its trailers | the header is judged with the old value and the trailer with the new one, so a lane can be bad and still carry all its stubs, which the specification allows |
-| LATENCY lowered during a run | a lower LATENCY whose slot falls inside the frame on the lanes cuts that frame; an event not yet framed but older than one already sent is dropped, and a lowering past the current position skips events |
+| LATENCY lowered during a run | an event whose slot at the lower value falls inside the frame on the lanes, or has passed, is not framed and no counter counts it (doc/interface.rst, Where requests meet) |
 | An off-time K28.1 with an invalid number sets sync_err | the more conservative reading of the specification; not tested separately |
 | Fault tests cover one instance each | the invalid symbol is of the D.x.7 kind only, the sync number error is tested on character 1 only (on character 2 an invalid symbol forms a false comma with the K28.5 after it), the second header on lane 8 at character 4 and mid-stub on lane 1 only, and the two-step LATENCY raise has no case |
 | Skew-window tests rest on two supports | the frame replay stand-in checks only that the testbench applies the scenario, and in skew_window_6 the lanes inside the window cover four layers, so stubs from lanes outside it would show only where they made roads fire |
