@@ -304,6 +304,22 @@ are of the same flow on commit 5fad03c; it now clears the target on all four
 seeds by 0.6 to 6.2 MHz. The sync link was placed only with a stand-in for its
 pad, at 177.8 to 187.9 MHz against 173.2 to 189.8 before.
 
+## After the frame and first-event mends
+
+The framer now holds back a prepare point that falls inside a frame still
+being prepared, fetched or sent, through one registered busy flag. It was
+placed alone again with `flow/ooc.sh link_framer track_framer 167 SEED` on
+the tree of commit 889a3ed, seeds 1 to 4 side by side.
+
+| Part, clock | Target | Before (0e4595c), MHz | After (889a3ed), MHz |
+|---|---|---|---|
+| framer, clk_link | 167 | 177.87, 170.65, 187.23, 169.61 | 179.95, 171.88, 180.80, 174.92 |
+| framer, clk_core | 167 | | 270.49, 283.61, 269.32, 283.37 |
+
+The unit takes 1,478 LUT4 and 1,027 flip-flops. The sync link's second tick,
+sent four cycles before each boundary, is one compare and a 16-bit increment
+in clk_link_right and was not placed alone.
+
 ## Not covered
 
 The sync lane's period counter and the period crossing were not timed alone;
