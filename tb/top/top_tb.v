@@ -388,6 +388,9 @@ module top_tb;
         for (n = 0; n < 13; n = n + 1)
             lane_delay[n] = 0;
 
+    // set by a lead_frames line in scenario.txt
+    reg lead_frames = 1'b0;
+
     // character of a lane at its index on the common character grid
     function [8:0] source_character;
         input integer lane;
@@ -409,6 +412,13 @@ module top_tb;
                     source_character = {1'b0, lead_number[15:8]};
                 else if (position == 2)
                     source_character = {1'b0, lead_number[7:0]};
+            end
+            // send empty lane frames in the lead periods, at each lane's own skew
+            if (idle_characters > 0 && lead_frames && lane < 12 && index < 0 &&
+                index >= -LEAD_PERIODS * PERIOD_CHARACTERS) begin
+                period = -((-index - 1) / PERIOD_CHARACTERS) - 1;
+                position = index - period * PERIOD_CHARACTERS;
+                source_character = empty_frame_character(lead_event(period), position);
             end
             if (idle_characters > 0 && index >= 0) begin
                 period = index / PERIOD_CHARACTERS;
@@ -990,7 +1000,9 @@ module top_tb;
                     split_line;
                     keyword = token_text(0);
                     token_ok = 1;
-                    if (keyword == "skew" && tokens == 3) begin
+                    if (keyword == "lead_frames" && tokens == 1) begin
+                        lead_frames = 1'b1;
+                    end else if (keyword == "skew" && tokens == 3) begin
                         number = token_value(1);
                         signed_token(2, cycle);
                         if (number > 11 || cycle < -60 || cycle > 60)
@@ -1152,6 +1164,98 @@ module top_tb;
             if (timed_writes > 0)
                 check(write_errors == 0 && writes_done == timed_writes,
                       "every timed write lands at its moment and reads back");
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // first event after phasing, with lead_frames
+
+    // The accepted range may be off the window by a small fixed amount, so a lane whose header
+    // came less than this from the boundary may take either state in the first event.
+    localparam integer FIRST_EVENT_EDGE = 2;
+
+    reg [LEAD_PERIODS-1:0] lead_framed = 0;
+    integer lead_bad, first_event_errors = 0, later_lead_errors = 0;
+
+    // The sync lane must be aligned before the first lead boundary, so that the counter phases
+    // there. A run with +idle must leave at least one idle period before the lead for it.
+    initial begin
+        wait (scenario_read);
+        if (lead_frames && idle_periods > 0 && idle_periods <= LEAD_PERIODS)
+            fatal_input("lead_frames needs +idle=4 or more, or no +idle");
+        if (lead_frames)
+            $display("top_tb: data lanes send empty frames in the %0d lead periods", LEAD_PERIODS);
+    end
+
+    // offset of a data lane's header from the sync lane's K28.1 at the pins, in ps
+    function integer header_offset;
+        input integer lane;
+        begin
+            header_offset = skewed_lanes[lane] ? lane_skew_cycles[lane] * CYCLE : lane_skew(lane) - SYNC_SKEW;
+        end
+    endfunction
+
+    // The counter phases at the first lead boundary, so that event is never framed, and the first
+    // frame is the next event. Its lanes whose header came before the boundary are bad, those
+    // after it are good, and every later event has no bad lane.
+    task check_lead_frame;
+        input  integer period;
+        input  [15:0]  number;
+        input  integer words;
+        input  [63:0]  header;
+        output integer errors;
+        integer    lane;
+        reg [11:0] must_set, must_clear;
+        begin
+            errors = 0;
+            lead_framed[period + LEAD_PERIODS] = 1'b1;
+            if (period == -LEAD_PERIODS) begin
+                $display("%t top_tb: event %h starts at the phasing boundary and is framed", $realtime, number);
+                errors = 1;
+            end else begin
+                must_set = 12'd0;
+                must_clear = 12'hFFF;
+
+                // sort the lanes of the first event by their header offset
+                if (period == 1 - LEAD_PERIODS)
+                    for (lane = 0; lane < 12; lane = lane + 1) begin
+                        must_set[lane] = header_offset(lane) <= -FIRST_EVENT_EDGE * CYCLE;
+                        must_clear[lane] = header_offset(lane) >= FIRST_EVENT_EDGE * CYCLE;
+                    end
+
+                if ((header[35:24] & must_set) != must_set || (header[35:24] & must_clear) != 0)
+                    errors = errors + 1;
+                if (words != 2 || header[47:36] != 0 || header[23:0] != 0) begin
+                    $display("%t top_tb: event %h header %h, %0d words, expected an empty frame without flags",
+                             $realtime, number, header, words);
+                    errors = errors + 1;
+                end
+                $display("%t top_tb: %0s event %h: bad_lanes %h, must set %h, must clear %h%0s", $realtime,
+                         period == 1 - LEAD_PERIODS ? "first event after phasing," : "lead", number,
+                         header[35:24], must_set, must_clear, errors != 0 ? ", wrong" : "");
+                if ((header[35:24] & must_clear) != 0)
+                    $display("%t top_tb: event %h marks on-time lanes %h bad", $realtime, number,
+                             header[35:24] & must_clear);
+                if ((header[35:24] & must_set) != must_set)
+                    $display("%t top_tb: event %h leaves early lanes %h good", $realtime, number,
+                             must_set & ~header[35:24]);
+                if (period == 1 - LEAD_PERIODS)
+                    first_event_errors = first_event_errors + errors;
+                else
+                    later_lead_errors = later_lead_errors + errors;
+            end
+        end
+    endtask
+
+    task first_event_checks;
+        begin
+            if (lead_frames) begin
+                check(!lead_framed[0], "the event at the phasing boundary is not framed");
+                check(lead_framed[1] && first_event_errors == 0,
+                      "first event after phasing: early lanes bad, on-time lanes good");
+                check(&lead_framed[LEAD_PERIODS-1:2] && later_lead_errors == 0,
+                      "later lead events: empty frames, no lane bad");
+            end
         end
     endtask
 
@@ -1436,6 +1540,12 @@ module top_tb;
             if (header[36] && !(period >= 0 && allow_anything[period]) && !(period != NO_PERIOD && late_free)) begin
                 late_errors = late_errors + 1;
                 bad = bad + 1;
+            end
+
+            // lead events of a lead_frames case
+            if (lead_frames && period < 0 && period >= -LEAD_PERIODS) begin
+                check_lead_frame(period, number, words, header, lead_bad);
+                bad = bad + lead_bad;
             end
 
             // contents against the model
@@ -2082,6 +2192,7 @@ module top_tb;
         check(latency_errors == 0 && frames_received > 0, "frames start LATENCY link cycles after their boundary");
         check(late_errors == 0 && frames_received > 0, "no frame carries the late flag");
         scenario_checks;
+        first_event_checks;
         check(stray_characters == 0 && lane_overruns == 0, "only K28.5 between frames");
         check(code_errors == 0 && rx_aligned[0] && rx_aligned[1], "track lanes aligned, no code or disparity error");
         if (invalid_sent > 0)
