@@ -204,11 +204,14 @@ scenario files named in the last column are in ``tests/cases/protocol/``.
      - The first close after the counter phases belongs to the period before
        the phasing boundary, so a frame goes out for an event that never
        started.
-     - The first event closed after phasing is the one that starts at the
-       phasing boundary.
+     - The counter phases once the boundary's event number has arrived, so
+       the event that starts at the phasing boundary is neither closed nor
+       sent, and the first frame belongs to the event that starts at the
+       next boundary.
      - Model variant link_events SKIP_FIRST_CLOSE, scenario
-       first_event_after_phasing. The top-level power-up check is not yet
-       written.
+       first_event_after_phasing. The top-level cases in
+       tests/cases/first_event check that the phasing event has no frame
+       and the bad lanes of the first frame (``make tests-first-event``).
    * - M6
      - low
      - A counter that phases itself after a link_right reset takes the sync
