@@ -1,5 +1,10 @@
 # Skew window and LATENCY writes at the top level
-CONFIG_WRITES_CASES := skew_window_4 skew_window_0 skew_window_6 skew_window_run latency_raise latency_pause
+CONFIG_WRITES_CASES := skew_window_4 skew_window_0 skew_window_6 skew_window_run latency_raise latency_pause \
+  latency_lower
+# The stand-in takes LATENCY at the boundary that closes an event, not at the prepare point, and
+# frames every event, so on latency_lower it lays the frame of 0f04 over that of 0f03. That case
+# is left out of its loop and must fail it with a cut frame instead.
+CONFIG_WRITES_REPLAY := $(filter-out latency_lower,$(CONFIG_WRITES_CASES))
 CONFIG_WRITES_DIR := tests/cases/config_writes
 CONFIG_WRITES_OUT := $(TESTS_BUILD)/top/config_writes
 CONFIG_WRITES_RUNS := $(addprefix tests-config-writes-,$(CONFIG_WRITES_CASES))
@@ -16,13 +21,14 @@ $(CONFIG_WRITES_RUNS): tests-config-writes-%: $(TESTS_BUILD)/top/verilator/Vtop_
 	set -o pipefail; python3 tb/top/run_top.py $< +case=$(CONFIG_WRITES_DIR)/$* 2>&1 \
 	  | grep --line-buffered -v '^- .*Verilog \$$finish' | tee $(CONFIG_WRITES_OUT)/$*.log | sed -u 's/^/$*: /'
 
-# Every case against the frame replay stand-in, which replays the expected frames and moves its
-# slot with LATENCY, so each must pass. A scenario.txt with an unknown line must fail, and so must
-# a late frame that keeps its tracks.
+# Every case but latency_lower against the frame replay stand-in, which replays the expected
+# frames and moves its slot with LATENCY, so each must pass. A scenario.txt with an unknown line
+# must fail, and so must a late frame that keeps its tracks, the cut frame of latency_lower and a
+# frame without its trailer.
 tests-config-writes-replay: $(TESTS_BUILD)/top/replay/Vtop_tb
 	@mkdir -p $(CONFIG_WRITES_OUT)/bad_scenario
 	@passed=0; failed=0; \
-	for name in $(CONFIG_WRITES_CASES); do \
+	for name in $(CONFIG_WRITES_REPLAY); do \
 	  if $< +verilator+quiet +case=$(CONFIG_WRITES_DIR)/$$name +tolerance=2 +idle=2 > $(CONFIG_WRITES_OUT)/replay_$$name.log 2>&1; then \
 	    echo "  ok    $$name on the stand-in"; passed=$$((passed + 1)); \
 	  else \
@@ -44,8 +50,21 @@ tests-config-writes-replay: $(TESTS_BUILD)/top/replay/Vtop_tb
 	else \
 	  echo "  FAIL  a late frame with tracks was not caught"; failed=$$((failed + 1)); \
 	fi; \
+	! $< +verilator+quiet +case=$(CONFIG_WRITES_DIR)/latency_lower +tolerance=2 +idle=2 > $(CONFIG_WRITES_OUT)/replay_latency_lower.log 2>&1; \
+	if [ $$? -eq 0 ] && grep -q 'cuts the frame of event' $(CONFIG_WRITES_OUT)/replay_latency_lower.log; then \
+	  echo "  ok    cut frame caught: $$(grep -m1 'cuts the frame of event' $(CONFIG_WRITES_OUT)/replay_latency_lower.log | sed 's/^ *[0-9]* //')"; passed=$$((passed + 1)); \
+	else \
+	  echo "  FAIL  the cut frame of latency_lower on the stand-in was not caught"; failed=$$((failed + 1)); \
+	fi; \
+	python3 tb/top/config_cases.py --plant-no-trailer $(CONFIG_WRITES_DIR)/latency_pause $(CONFIG_WRITES_OUT)/no_trailer > /dev/null \
+	  && ! $< +verilator+quiet +case=$(CONFIG_WRITES_OUT)/no_trailer +tolerance=2 +idle=2 > $(CONFIG_WRITES_OUT)/replay_no_trailer.log 2>&1; \
+	if [ $$? -eq 0 ] && grep -q 'header says' $(CONFIG_WRITES_OUT)/replay_no_trailer.log; then \
+	  echo "  ok    frame without trailer caught: $$(grep -m1 'header says' $(CONFIG_WRITES_OUT)/replay_no_trailer.log | sed 's/^ *[0-9]* //')"; passed=$$((passed + 1)); \
+	else \
+	  echo "  FAIL  a frame without its trailer was not caught"; failed=$$((failed + 1)); \
+	fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# in CI: six design runs of about 35 s each, 1.9 minutes with make -j3
+# in CI: seven design runs of 35 to 40 s each, 1.3 minutes with make -j4
 tests-config-writes: tests-config-writes-replay $(CONFIG_WRITES_RUNS)
 test: tests-config-writes

@@ -133,6 +133,32 @@ def latency_pause(emulator, seed):
     return case
 
 
+# thirty tower tracks, of which about one event in ten keeps 20 or more
+TOWER = dict(signal=30, pileup=0, noise=0)
+
+
+# LATENCY lowered from 813 to 338 while the frame of event 0f02 is on the lanes, so the new slot of
+# 0f03 falls inside it, written back three periods later, then lowered to 503 after the new slot
+# of 0f08 has passed
+def latency_lower(emulator, seed):
+    rng = np.random.default_rng(seed)
+    case = ScenarioCase(emulator, Config(), False)
+    for period in range(13):
+        event = 0x0f00 + period
+
+        def make():
+            return cases.simulated_lanes(rng, TOWER)
+
+        def accept(lanes):
+            return 20 <= len(emulator.run(cases.lanes_input(event, lanes)).tracks) <= 30
+
+        case.add(event, cases.search(200, make, accept, f"event {event:04x} of 20 to 30 tracks"))
+    case.write_register(4, 281, "LATENCY", 338)
+    case.write_register(7, 281, "LATENCY", 813)
+    case.write_register(10, 100, "LATENCY", 503)
+    return case
+
+
 def plant_late(source, target):
     """Copy a case with the late flag set in the header of its first frame, tracks and CRC kept
     consistent, which a late frame may not carry."""
@@ -148,6 +174,23 @@ def plant_late(source, target):
     frame[-1] = formats.pack_trailer(frame[0] >> 48, words, formats.crc32_mpeg2(data))
     lines[1:1 + words] = [f"{word:016x}" for word in frame]
     (pathlib.Path(target) / "expected.txt").write_text("\n".join(lines))
+
+
+def plant_no_trailer(source, target):
+    """Copy a case whose first frame with tracks ends after its last track, without its trailer."""
+    shutil.rmtree(target, ignore_errors=True)
+    shutil.copytree(source, target)
+    lines = (pathlib.Path(source) / "expected.txt").read_text().split("\n")
+    index = 0
+    while index < len(lines) and lines[index].startswith("frame ") and int(lines[index].split()[3]) < 3:
+        index += 1 + int(lines[index].split()[3])
+    if index >= len(lines) or not lines[index].startswith("frame "):
+        raise RuntimeError(f"{source}: no frame with tracks")
+    number, words = lines[index].split()[1], int(lines[index].split()[3])
+    lines[index] = f"frame {number} words {words - 1}"
+    del lines[index + words]
+    (pathlib.Path(target) / "expected.txt").write_text("\n".join(lines))
+    return number
 
 
 SKEW_TEXT = ("The data lanes are sent at fixed skews of -13, -10, -7, -4, -2, 0, +2, +4, +7, +10, +13 and +1\n"
@@ -172,6 +215,13 @@ DESCRIPTIONS = {
     "latency_pause": "LATENCY 900 from configuration, two nominal events, six of empty lane frames, in\n"
                      "which LATENCY 1000 is written 300 link cycles after the boundary of period 5, then\n"
                      "two nominal events.\n",
+    "latency_lower": "Thirteen events of 20 to 30 tracks at the default LATENCY 813. LATENCY 338 is written\n"
+                     "281 link cycles after the boundary of period 4, while the frame of event 0f02, which\n"
+                     "started at 188, is on the lanes and before the new slot of event 0f03 at 338. That\n"
+                     "slot falls inside the frame, so 0f03 is not framed and 0f02 must be sent whole.\n"
+                     "LATENCY 813 is written back 281 link cycles after the boundary of period 7, and\n"
+                     "LATENCY 503 is written 100 link cycles after the boundary of period 10, after the\n"
+                     "new slot of event 0f08 and before its old one, so 0f08 is not framed either.\n",
 }
 
 
@@ -181,11 +231,17 @@ def main():
     parser.add_argument("--data", default=str(ROOT / "data"))
     parser.add_argument("--plant-late", nargs=2, metavar=("CASE", "COPY"),
                         help="only write a copy of CASE whose first frame is late but keeps its tracks")
+    parser.add_argument("--plant-no-trailer", nargs=2, metavar=("CASE", "COPY"),
+                        help="only write a copy of CASE whose first frame with tracks has no trailer")
     args = parser.parse_args()
 
     if args.plant_late:
         plant_late(*args.plant_late)
         print(f"config_cases: {args.plant_late[1]}, first frame of {args.plant_late[0]} late with its tracks")
+        return 0
+    if args.plant_no_trailer:
+        number = plant_no_trailer(*args.plant_no_trailer)
+        print(f"config_cases: {args.plant_no_trailer[1]}, frame of event {number} without its trailer")
         return 0
 
     print("config_cases: loading the bank and constants", flush=True)
@@ -197,6 +253,7 @@ def main():
         "skew_window_run": window_during_run(emulator, 124),
         "latency_raise": latency_raise(emulator, 125),
         "latency_pause": latency_pause(emulator, 126),
+        "latency_lower": latency_lower(emulator, 127),
     }
     folder = pathlib.Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)

@@ -1270,7 +1270,7 @@ module top_tb;
     // a lane's frame: start time and bytes, handed over at the K28.5 after it
     reg  [7:0]  lane_byte [0:1][0:255];
     integer     lane_bytes [0:1], lane_ready [0:1], lane_in_frame [0:1];
-    reg  [63:0] lane_start [0:1];
+    reg  [63:0] lane_start [0:1], lane_end [0:1];
     integer     stray_characters = 0, code_errors = 0, lane_overruns = 0;
     reg         output_free = 1'b0;
 
@@ -1294,17 +1294,20 @@ module top_tb;
                     lane_in_frame[g] = 0;
                     lane_ready[g] = 0;
                 end else if ((rx_code_error[g] || rx_disparity_error[g]) && grid_breaks[g] > 0 &&
-                             $time < grid_free_until) begin
+                             $time < grid_free_until && !lane_in_frame[g]) begin
                     grid_breaks[g] = grid_breaks[g] - 1;
                     $display("%t top_tb: track lane %0d breaks one character as its grid moves", $realtime, g);
-                    lane_in_frame[g] = 0;
                 end else if (rx_code_error[g] || rx_disparity_error[g]) begin
                     code_errors = code_errors + 1;
                     if (code_errors <= 10)
                         $display("%t top_tb: track lane %0d code or disparity error", $realtime, g);
+                    if (lane_in_frame[g])
+                        cut_frame(g, "a code or disparity error");
                     lane_in_frame[g] = 0;
                 end else if (rx_character[g] == 9'h1FB) begin
-                    if (lane_in_frame[g] || lane_ready[g]) begin
+                    if (lane_in_frame[g]) begin
+                        cut_frame(g, "a K27.7");
+                    end else if (lane_ready[g]) begin
                         lane_overruns = lane_overruns + 1;
                         $display("%t top_tb: track lane %0d starts a frame before the last one was taken",
                                  $realtime, g);
@@ -1316,6 +1319,7 @@ module top_tb;
                     if (lane_in_frame[g]) begin
                         lane_in_frame[g] = 0;
                         lane_ready[g] = 1;
+                        lane_end[g] = rx_time[g];
                     end
                 end else if (lane_in_frame[g] && !rx_character[g][8] && lane_bytes[g] < 256) begin
                     lane_byte[g][lane_bytes[g]] = rx_character[g][7:0];
@@ -1326,11 +1330,139 @@ module top_tb;
                     if (stray_characters <= 10)
                         $display("%t top_tb: track lane %0d sends %h outside a frame", $realtime, g,
                                  rx_character[g]);
+                    if (lane_in_frame[g])
+                        cut_frame(g, "a stray character");
                     lane_in_frame[g] = 0;
                 end
             end
         end
     endgenerate
+
+    // ------------------------------------------------------------------
+    // whole frames, and the events that a lower LATENCY leaves unframed
+
+    // longest frame on a lane, 201 characters, and a little more
+    localparam integer FRAME_LIMIT = 4100000;
+    // The framer decides at its prepare point, about 16 link cycles ahead of the slot, and a write
+    // may land 100 ns off its moment, so a slot this close after either may go both ways.
+    localparam integer SKIP_MARGIN = 300000;
+
+    integer    frames_cut = 0, frames_recorded = 0, cut_bytes, skips_shown = 0;
+    reg [63:0] cut_start = 0;
+    reg [63:0] frame_begin [0:MAX_FRAMES-1], frame_end [0:MAX_FRAMES-1];
+    reg [15:0] cut_event;
+    reg        cut_known;
+
+    // report a lane whose frame stops before its K28.5, with the event from the header on lane 0
+    task cut_frame;
+        input integer    lane;
+        input [8*32-1:0] cause;
+        integer f;
+        begin
+            frames_cut = frames_cut + 1;
+            cut_known = 1'b0;
+            if (lane_bytes[0] >= 2 && lane_in_frame[0] &&
+                lane_start[0] + 1000 >= lane_start[lane] && lane_start[lane] + 1000 >= lane_start[0]) begin
+                cut_event = {lane_byte[0][0], lane_byte[0][1]};
+                cut_start = lane_start[0];
+                cut_known = 1'b1;
+            end else if (lane == 1 && cut_start + 1000 >= lane_start[1] && lane_start[1] + 1000 >= cut_start) begin
+                cut_known = 1'b1;
+            end
+
+            // expected bytes on this lane
+            f = cut_known ? expected_of(cut_event) : -1;
+            cut_bytes = f < 0 ? 0 : 8 * ((expected_count[f] + 1 - lane) / 2);
+            if (cut_known)
+                $display("%t top_tb: track lane %0d cuts the frame of event %h by %0s after %0d of %0d bytes",
+                         $realtime, lane, cut_event, cause, lane_bytes[lane], cut_bytes);
+            else
+                $display("%t top_tb: track lane %0d cuts a frame by %0s after %0d bytes", $realtime, lane, cause,
+                         lane_bytes[lane]);
+
+            // drop the other lane's half, so it is not joined to the next frame
+            if (lane_ready[1 - lane] && lane_start[1 - lane] + 1000 >= lane_start[lane] &&
+                lane_start[lane] + 1000 >= lane_start[1 - lane])
+                lane_ready[1 - lane] = 0;
+        end
+    endtask
+
+    // keep the span of every whole frame, from its K27.7 to the later K28.5
+    task record_frame;
+        begin
+            if (frames_recorded < MAX_FRAMES) begin
+                frame_begin[frames_recorded] = lane_start[0];
+                frame_end[frames_recorded] = lane_end[0] > lane_end[1] ? lane_end[0] : lane_end[1];
+                frames_recorded = frames_recorded + 1;
+            end
+        end
+    endtask
+
+    // The LATENCY of a lowering write at which an event may go unframed, or 0. Its old slot is still
+    // ahead at the write, and its new slot falls before the write or inside a frame on the lanes.
+    function integer skip_latency;
+        input integer period;
+        integer w, k, in_effect;
+        reg [63:0] moment, old_slot, new_slot;
+        begin
+            skip_latency = 0;
+            in_effect = config_latency;
+            for (w = 0; w < timed_writes; w = w + 1)
+                if (write_address[w] == ADDRESS_LATENCY) begin
+                    moment = boundary_time(write_period[w]) + write_cycle[w] * CYCLE;
+                    old_slot = boundary_time(period + 1) + (in_effect + latency_offset) * CYCLE;
+                    new_slot = boundary_time(period + 1) + (write_value[w] + latency_offset) * CYCLE;
+                    if (write_value[w] < in_effect && old_slot + SKIP_MARGIN > moment) begin
+                        if (new_slot < moment + SKIP_MARGIN)
+                            skip_latency = write_value[w];
+                        for (k = 0; k < frames_recorded; k = k + 1)
+                            if (new_slot > frame_begin[k] && new_slot < frame_end[k] + SKIP_MARGIN)
+                                skip_latency = write_value[w];
+                    end
+                    in_effect = write_value[w];
+                end
+        end
+    endfunction
+
+    // every period between two frames may go unframed
+    function skipped_between;
+        input integer first;
+        input integer last;
+        integer q;
+        begin
+            skipped_between = first >= 0 && last > first + 1;
+            for (q = first + 1; q < last; q = q + 1)
+                if (skip_latency(q) == 0)
+                    skipped_between = 1'b0;
+        end
+    endfunction
+
+    // an expected event without a frame that a lower LATENCY may leave out, shown once
+    function skip_accepted;
+        input integer period;
+        integer latency;
+        begin
+            latency = period >= 0 ? skip_latency(period) : 0;
+            skip_accepted = latency != 0;
+            if (skip_accepted && skips_shown < 20) begin
+                skips_shown = skips_shown + 1;
+                $display("top_tb: event %h not framed, its slot at LATENCY %0d is past or inside a frame",
+                         period_event[period], latency);
+            end
+        end
+    endfunction
+
+    task whole_frame_checks;
+        integer lane;
+        begin
+            for (lane = 0; lane < 2; lane = lane + 1)
+                if (lane_in_frame[lane] && $time > lane_start[lane] + FRAME_LIMIT) begin
+                    cut_frame(lane, "the end of the run");
+                    lane_in_frame[lane] = 0;
+                end
+            check(frames_cut == 0, "every frame on the track lanes is whole, K27.7 to K28.5");
+        end
+    endtask
 
     // ------------------------------------------------------------------
     // frame checks
@@ -1433,6 +1565,7 @@ module top_tb;
             lane_ready[1] = 0;
             frames_received = frames_received + 1;
             bad = 0;
+            record_frame;
 
             // lane framing
             if (lane_start[0] > lane_start[1] + 1000 || lane_start[1] > lane_start[0] + 1000) begin
@@ -1527,7 +1660,8 @@ module top_tb;
                     bad = bad + 1;
                 end
                 if (last_frame_period != NO_PERIOD && period != last_frame_period + 1 &&
-                    !(period > last_frame_period && period > 0 && allow_anything[period - 1])) begin
+                    !(period > last_frame_period && period > 0 && allow_anything[period - 1]) &&
+                    !skipped_between(last_frame_period, period)) begin
                     $display("%t top_tb: frame of period %0d follows period %0d", $realtime, period,
                              last_frame_period);
                     slot_errors = slot_errors + 1;
@@ -2181,11 +2315,12 @@ module top_tb;
         missing = 0;
         for (n = 0; n < expected_frames; n = n + 1)
             if (event_period(expected_event[n]) < 0 ||
-                !frame_seen[event_period(expected_event[n])] && !allow_anything[event_period(expected_event[n])]) begin
-                missing = missing + 1;
-                if (missing <= 5)
-                    $display("top_tb: no frame for event %0d", expected_event[n]);
-            end
+                !frame_seen[event_period(expected_event[n])] && !allow_anything[event_period(expected_event[n])])
+                if (!skip_accepted(event_period(expected_event[n]))) begin
+                    missing = missing + 1;
+                    if (missing <= 5)
+                        $display("top_tb: no frame for event %0d", expected_event[n]);
+                end
         check(missing == 0, "a frame for every expected event");
         check(frames_bad == 0 && frames_received > 0, "every frame matches the model, CRC and slot");
         check(slot_errors == 0 && frames_received > 0, "every frame keeps its slot, one per period");
@@ -2193,6 +2328,7 @@ module top_tb;
         check(late_errors == 0 && frames_received > 0, "no frame carries the late flag");
         scenario_checks;
         first_event_checks;
+        whole_frame_checks;
         check(stray_characters == 0 && lane_overruns == 0, "only K28.5 between frames");
         check(code_errors == 0 && rx_aligned[0] && rx_aligned[1], "track lanes aligned, no code or disparity error");
         if (invalid_sent > 0)
