@@ -42,7 +42,7 @@ Architecture and Associative Memory Techniques", section 2). The three inner lay
 read out by modules with short strips (PS) and the three outer layers by modules with 5 cm
 strips (2S), so the outer layers measure z coarsely.
 
-The trigger tower holds the tracks with pT above 3 GeV, 0 < η < 1, |z0| < 15 cm and φ0 within
+The trigger tower holds the tracks with pT above 3 GeV, 0 < η < 1, \|z0\| < 15 cm and φ0 within
 2π/256 (24.5 mrad) of the tower centre. Each layer's local range contains the tower's tracks at
 their largest bend, plus a margin of 2 mrad in φ and four times the z resolution in z. A stub
 outside its layer's range is not sent.
