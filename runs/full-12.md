@@ -15,7 +15,7 @@ sends four cycles ahead through the period crossing. VERSION reads
 | Router1, s | 349 | 475 | 284 | 343 |
 | Whole place and route, s | 790 | 956 | 737 | 811 |
 
-Every seed finished, for the first time since run 9. The design packs to
+Every seed finished, unlike runs 10 and 11. The design packs to
 48,195 LUT4 (57 %) and 44,600 flip-flops, 67 LUT4 fewer than run 11. Every net
 of the four seeds and of the fallback is routed (`flow/routed_nets.py`).
 
