@@ -132,6 +132,31 @@ Lines of the changed link files that no run reached in run 3:
 
 The link testbench then gained a case for each of the two link-receiver rows (a second header in the middle of a stub, and a boundary with another event number), each failing on a planted fault; coverage was not run again.
 
+Run 4 was `make -j4 coverage` in a clean clone of commit e4521ce, design 1.2
+with the frame and first-event mends, beside the full-length runs, the long
+runs and the netlist smoke test. It took about 16 minutes, and the same three
+testbenches fail. The top-level group is ci_short and the 24 runs of
+tb/top/long.sh, as before; the first-event and LATENCY-lowering cases are not
+in it.
+
+| Unit | Covered | Lines | Percent |
+|---|---|---|---|
+| fit | 405 | 407 | 99.5 |
+| flash | 1104 | 1128 | 97.9 |
+| host | 718 | 726 | 98.9 |
+| link | 1098 | 1107 | 99.2 |
+| match | 275 | 275 | 100.0 |
+| spy | 651 | 700 | 93.0 |
+| stub | 649 | 651 | 99.7 |
+| top | 427 | 431 | 99.1 |
+| design | 5327 | 5425 | 98.2 |
+
+The link testbench's two new cases reach the lane receiver's end marker and
+the sync error of a boundary with another event number. In the link files
+only sync_link.v 192 (the REPHASE row above, moved by the new tick) and
+track_framer.v 117 to 121 stay unreached. Line coverage cannot show the
+framer's new busy condition, which is one line whatever its value.
+
 ## Testbenches that fail under Verilator
 
 These pass in Icarus on the same tree and fail in the coverage build. They
