@@ -106,6 +106,17 @@ The cause of the extra combination was found later: after an event reaches the 2
 
 Every frame of the 20,000 events matches the model, with LATENCY 813, the first frame 813.02 link cycles after its boundary, LATE_FRAMES 0, and ROAD_OVERFLOWS (23 and 9,319) and COMBINATION_OVERFLOWS (16 and 1,309) equal to the frames with the flag in the model. The busy efficiency over all 10,000 events is 0.8496 and the nominal 0.9420. The last commit, d981479, adds a register to the tick path of the layer merge and was not run at full length.
 
+### Run E: design 1.2
+
+Run E was `make tests-top-full-length FULL_LENGTH_JOBS=3` in a clean clone of commit 3d256b8, whose RTL is design 1.2 (the framer's busy flag and the left side's early tick of commit 889a3ed). Its testbench is the one before the whole-frame check. It took 2,010 s for the eight chunks, three at a time, beside full run 12, the long top-level runs, coverage run 4 and the netlist smoke test.
+
+| Chunk | Events | Frames good / bad | Wall time, s | Result |
+| ----- | ------ | ----------------- | ------------ | ------ |
+| busy/00 to busy/03 | 4 × 2500 | 2504 / 0 each | 665 to 680 | pass |
+| nominal/00 to nominal/03 | 4 × 2500 | 2504 / 0 each | 660 to 670 | pass |
+
+Every frame matches the model again, with the same figures as run D: the first frame 813.02 link cycles after its boundary, LATE_FRAMES 0, ROAD_OVERFLOWS 23 and 9,319, COMBINATION_OVERFLOWS 16 and 1,309, efficiency 0.9420 nominal and 0.8496 busy. The planted copy with one flipped track word failed as it must (`bad events [20480]`).
+
 ## Netlist smoke test
 
 tb/top/netlist_smoke.sh synthesizes the design as `make synth` does, with PHY_RESET_CYCLES set to 250 by `chparam` because the testbench shortens the PHY reset that way, and runs ci_short on the netlist through the RGMII pins. The cells and their models are listed in tb/top/README.rst. `make netlist-smoke` on a clone of commit d122bc1 (with the new files copied in) passed in 2,821 s. Its netlist has these cells:
@@ -135,6 +146,7 @@ netlist_smoke: PASS, the netlist matches the model on tests/cases/ci_short (2821
 | working tree at 04:08, planted LSB fault | 613 s | 776 s | 899 s | pass (fault without effect) |
 | clone of a4c6972, planted bank fault | 679 s | 909 s | about 1,190 s | fail on event 0100, as planted |
 | clone of d122bc1 (`make netlist-smoke`) | 936 s | 960 s | 925 s | pass |
+| clone of e4521ce, design 1.2 (`make netlist-smoke`) | 225 s | 320 s | 377 s | pass, 19 of 19 checks |
 
 The times are wall times on a machine that was running other jobs. The step times come from the script's progress lines, for example:
 
@@ -164,4 +176,4 @@ netlist_planted: caught, event 256 word 0: got 01000800000e0a80, expected 010008
 * Only ci_short was run on the netlist. The reset scenarios force the register bus, which the wrapper cannot pass into the netlist.
 * The DP16KD model's modes other than 36-bit pseudo dual port, and its collision behaviour, were not run.
 * In runs A and B the rates leave out the events whose frames differ, so their busy efficiency is that of the events that match.
-* Run D ran on commit 0e4595c, not on d981479.
+* Run D ran on commit 0e4595c, not on d981479. Run E ran on design 1.2 with the testbench of 3d256b8, before the check that every frame on the track lanes is whole.
