@@ -47,11 +47,11 @@ make -j4 test
 This lints the RTL of both images, runs the model's unit tests and case
 checks, every unit testbench (link, stub path, match, fit, register file, host
 port, flash unit, spy), the host client's tests, the top-level testbench on the
-ci_short and dead_lane cases, the link and register fault cases and the skew
-window and LATENCY write cases against the model, the four-state run, the
-crossing, routed-net, hold and floorplan script checks on small routed designs,
-the flow-settings check and the CI rows of the mutation check. CI runs it through `.ci/run`, which
-synthesizes the whole design and packs it with nextpnr-ecp5 (`make ci-synth`)
+ci_short and dead_lane cases, the link and register fault cases, the skew
+window and LATENCY write cases and the first-event cases against the model,
+the four-state run, the crossing, routed-net, hold and floorplan script checks
+on small routed designs, the flow-settings check and the CI rows of the
+mutation check. CI runs it through `.ci/run`, which synthesizes the whole design and packs it with nextpnr-ecp5 (`make ci-synth`)
 at the same time. From a clean clone with an empty HOME, `.ci/run` passed in
 7.8 minutes at commit 2e279f2.
 
@@ -86,9 +86,10 @@ Figures below name the commit and run that made them. The current design is
 version 1.2 (VERSION 0x80000102). It differs from version 1.1 in the framer,
 which sends every started frame whole when LATENCY is lowered during it, and
 in the tick of the left side, which the period counter now sends ahead so that
-the first event after phasing takes on-time headers on both sides. Version 1.2
-has not been laid out yet. The layout figures below are from full run 11
-(runs/full-11.md) of version 1.1, from a clean clone of commit d981479.
+the first event after phasing takes on-time headers on both sides. Full run 12
+(runs/full-12.md) is its full-size run, from a clean clone of commit 889a3ed,
+whose RTL, pin constraints, crossing rules and flow are those of this tree.
+Later commits change tests, documents and run records.
 
 Release 1.0 (commit a062dc0, full run 8) must not be loaded. nextpnr-ecp5's
 global router left clk_core and clk_host unrouted in its operational image, as
@@ -107,24 +108,24 @@ receivers and framer had the faults that the changes since mend.
   the flash unit with table loading and the fallback boot, and the spy capture
   with its SDR SDRAM controller. The fallback image is the same top level with
   OPERATIONAL set to 0.
-* Every net of both images is routed. The probe, SDRAM pin and RGMII receive
-  clocks have their own DCCA, so all ten clocks reach global networks, and
-  `flow/routed_nets.py` passes on seeds 1, 2 and 4 of full run 11 and on the
-  fallback. It fails `make full` on an unrouted net, and found exactly
-  clk_core and clk_host among 115,506 nets in full run 9.
-* Hold passes on the operational image, on every clock of seeds 1, 2 and 4 of
-  full run 11 (`flow/full_report.py`), and on the fallback.
-* Both link clocks meet 125 MHz on every seed of full run 11 that finished
-  (clk_link_left 151.63 to 153.70 MHz, clk_link_right 143.76 to 146.84 MHz on
-  seeds 1, 2 and 4), as do clk_sdram (141.88 to 144.13 against 100), the
-  receive clock, the reference and the probe clocks (runs/full-11.md). 1,555
-  or 1,556 of the 1,557 crossing checks pass on those seeds. The fallback
-  image meets every clock and its hold check, and all 100 crossings with the
-  corrected rule, and `make full` assembled the bitstream of seed 1 and the
-  16 MB flash image. Seed 3 was stopped on its last 81 arcs.
+* Every net of both images is routed on all four seeds of full run 12 and on
+  the fallback (`flow/routed_nets.py`). The probe, SDRAM pin and RGMII receive
+  clocks have their own DCCA, so all ten clocks reach global networks. The
+  script fails `make full` on an unrouted net, and found exactly clk_core and
+  clk_host among 115,506 nets in full run 9.
+* Hold passes on every clock of every seed of full run 12 and on the fallback
+  (`flow/full_report.py`), and the link phase is 0.34 to 0.36 ns on both sides
+  against the allowed 0 to 2 ns.
+* Both link clocks meet 125 MHz on every seed of full run 12 (clk_link_left
+  134.08 to 155.76 MHz, clk_link_right 142.25 to 148.61 MHz), as do clk_sdram
+  (134.17 to 143.86 against 100), the receive clock, the reference and the
+  probe clocks. Seed 4 also meets clk_host at 131.03 MHz. 1,554 to 1,556 of the
+  1,557 crossing checks pass. The fallback image meets every clock, its hold
+  check and all 100 crossings, and `make full` assembled the bitstream of seed
+  1 and the 16 MB flash image (runs/full-12.md).
 * The whole design is 46,421 LUT4 equivalents and 44,995 flip-flops after the
   removals of repeated work, against the requirements' 53,800 (commit 4dd44d1,
-  runs/resources.md). It packs to 48,262 LUT4 (57 %) in full run 11.
+  runs/resources.md). It packs to 48,195 LUT4 (57 %) in full run 12.
 * The link receivers, layer merge, period counter and framer follow the
   specification where they did not before, each with a top-level test that
   failed on commit 5fad03c and passes now (`make tests-top-fault-cases` and
@@ -134,9 +135,21 @@ receivers and framer had the faults that the changes since mend.
   the sync lane's event number sets sync_err; every SKEW_WINDOW from 0 to 63
   works, written at configuration or while phased, with each event closed once
   by every layer; a LATENCY write never frames an event twice; VERSION reads
-  0x80000101, and 0x00000101 in the fallback. The link testbench adds a
-  second header in the middle of a stub and a boundary with another event
-  number, each failing on a planted fault.
+  0x80000101, and 0x00000101 in the fallback (0x80000102 and 0x00000102 in
+  design 1.2). The link testbench adds a second header in the middle of a
+  stub and a boundary with another event number, each failing on a planted
+  fault.
+* Design 1.2 sends every frame that has started on the track lanes whole when
+  LATENCY is lowered during it, and takes on-time headers on the left side in
+  the first event after phasing. Each has a top-level test that failed on
+  commit 46b6ccf and passes now, in CI: latency_lower (`make
+  tests-config-writes`) failed with both lanes cutting the frame of event
+  0f02 by a K27.7 after 59 of 88 bytes, and skews_a to skews_c (`make
+  tests-first-event`) failed with the left lanes at +2 and +3 link cycles bad
+  in the first frame (bad_lanes 91f, 4bd and 8b7 where 918, 4a1 and 892 are
+  now read). Every run of the top-level testbench now fails on a frame cut on
+  the track lanes. The framer reaches 171.88 to 180.80 MHz out of context
+  against 167 (commit 889a3ed, runs/ooc-link.md).
 * The crossing check requires every launch clock of an input to be named by
   its rule and a synchronizer's first stage to be driven by one flip-flop, and
   fails on two planted designs (`make top-checkers`, in CI). `make full` runs
@@ -156,17 +169,17 @@ receivers and framer had the faults that the changes since mend.
   layer link 167.64 to 173.16 MHz on clk_link against 167 and 235.18 to
   249.07 MHz on clk_core against 200, the lane receiver 176.24 to 196.62 MHz
   and the eye scan 192.68 to 203.46 MHz against 167 (commit d981479), and the
-  framer 169.61 to 187.23 MHz against 167 (commit 0e4595c, runs/ooc-link.md); the host port 169.89 to
+  framer 171.88 to 180.80 MHz against 167 (commit 889a3ed, runs/ooc-link.md); the host port 169.89 to
   179.47 MHz (commit 2bfc2b9, runs/ooc-host.md); the flash unit 192.68 and
   175.81 MHz (commit 68f8eb8, runs/ooc-flash.md); the SDRAM controller 138.47
   to 147.51 MHz against 133 (runs/ooc-spy.md).
 * Full-length runs at the top level: 10,000 nominal and 10,000 busy events
   back to back match the model frame for frame, every frame in its slot at
-  LATENCY 813, LATE_FRAMES 0 (`make tests-top-full-length`, run D on commit
-  0e4595c, runs/full-length.md). The extra combination after a capped event,
-  which 96 busy events showed in release 1.0, is gone.
-* Every long case and the reset and fault scenarios pass, 24 of 24 (`make
-  tests-top-long`, commit 0e4595c). A lane that never finds an eye leaves every
+  LATENCY 813, LATE_FRAMES 0 (`make tests-top-full-length`, run E on commit
+  3d256b8, design 1.2, runs/full-length.md). The extra combination after a
+  capped event, which 96 busy events showed in release 1.0, is gone.
+* Every long case and the reset and fault scenarios pass, 24 of 24, with the
+  whole-frame check (`make tests-top-long`, commit 3bd25aa). A lane that never finds an eye leaves every
   other lane aligned within the stated 558 µs start-up bound, and two lanes of
   different layers, or every lane of the right side, come back within the
   stated 1,111 µs retrain bound while the others keep running (DR-10, DR-11).
@@ -195,32 +208,32 @@ receivers and framer had the faults that the changes since mend.
 * Every live row of the mutation table is caught: the whole table on commit
   5c9539e, and M19 and M20, drawn after M09 and M15 were marked gone, on
   6810449 (runs/mutation.md).
-* Line coverage of the RTL by the testbenches, in Verilator: 98.1 % over the
+* Line coverage of the RTL by the testbenches, in Verilator: 98.2 % over the
   design and 93.0 % or more in every unit (fit 99.5, match 100, stub 99.7, top
-  99.1, host 98.9, link 98.8, flash 97.9, spy 93.0), with the lines left out
-  and not reached listed (`make coverage`, run 3 on commit 0e4595c,
+  99.1, host 98.9, link 99.2, flash 97.9, spy 93.0), with the lines left out
+  and not reached listed (`make coverage`, run 4 on commit e4521ce,
   runs/coverage.md).
 * Netlist smoke test: the synthesized netlist, simulated with Yosys' cell
   models, runs ci_short through the top-level testbench and matches the model,
-  18 of 18 checks in 1,221 s (`make netlist-smoke`, outside CI, in a clone of
-  commit 075222a with the DCCA model that commits c2a7612 and 7d57bea add to
-  the script's lists). It fails on a planted bank fault (commit d122bc1).
+  19 of 19 checks in 922 s (`make netlist-smoke`, outside CI, in a clone of
+  commit e4521ce). It fails on a planted bank fault (commit d122bc1).
 
 ### Open
 
-* clk_core misses 150 MHz: 132.35, 139.66 and 138.06 MHz on seeds 1, 2 and 4
-  of full run 11, limited by the stub path's path from a layer's ended flag to
-  its open-hit count (7.56 ns, 17 steps of the timing report). clk_host misses 125 MHz: 120.02, 118.67 and
-  118.65 MHz, on the register file's flash address into the host port's read
-  data and on the bus address into the flash write data. No seed meets every
-  clock. Attempts: the removals of repeated work (run 7), registering the
-  configuration paths (run 8) and the floorplan of the fitters (runs 7 and 8).
-  The figures of runs 7 to 9 (up to 146.89 MHz) were taken with both clocks
-  unrouted, so they are not comparable.
+* clk_core misses 150 MHz: 134.43, 125.88, 106.73 and 139.45 MHz on seeds 1
+  to 4 of full run 12, limited by the stub path's path from a layer's stub
+  register into its open-hit count (7.17 to 9.37 ns, 15 to 17 steps of the
+  timing report). clk_host misses 125 MHz on seeds 1 to 3 (124.24, 113.58 and
+  124.05 MHz), on the register file's held address into its read data, and
+  meets it on seed 4 (131.03 MHz). No seed meets every clock. Attempts: the
+  removals of repeated work (run 7), registering the configuration paths (run
+  8) and the floorplan of the fitters (runs 7 and 8). The figures of runs 7 to
+  9 (up to 146.89 MHz) were taken with both clocks unrouted, so they are not
+  comparable.
 * The probe toggle of the link phase check reaches the samplers that miss in
-  1.02 to 1.40 ns against 1.0 ns (full run 11, seeds 1, 2 and 4). Regions
-  that bound the detector's slice cells stopped the static placer's strict
-  legaliser (doc/floorplan.rst).
+  1.15 to 1.89 ns against 1.0 ns (full run 12, one to three samplers a seed).
+  Regions that bound the detector's slice cells stopped the static placer's
+  strict legaliser (doc/floorplan.rst).
 * The hold check takes clock arrivals from the routed clock tree, but the
   Trellis database has no delay for the global network's pips or the clock
   buffers, so its skew is structural only (runs/hold-skew.md).
@@ -247,23 +260,21 @@ receivers and framer had the faults that the changes since mend.
   Their causes were not found.
 * The netlist smoke test cannot run the reset scenarios, because forcing the
   register bus does not reach the netlist.
-* The full-length runs, the long runs and coverage ran on commit 0e4595c, one
-  commit before d981479, which adds the tick register in the layer merge. The
-  link testbench, the window sweeps and the top-level fault and
-  configuration-write cases ran on d981479, and CI on the commit named under
-  "Test command".
+* The full-length runs (run E) used the testbench from before the whole-frame
+  check, which the long runs, CI and the new cases use. The window sweeps of
+  the link bench were last run on design 1.1 (commit d981479).
 
 ## Known issues
 
 | Issue | Reason or figure |
 |---|---|
-| clk_core 132.35 to 139.66 MHz, target 150 MHz | the stub path's stub-register to open-hit path (full runs 9 to 11) |
-| clk_host 118.65 to 120.02 MHz, target 125 MHz | the register file's held bus address into the flash write data and the arbiter's reset into the flash unit (full runs 8 to 11) |
+| clk_core 106.73 to 139.45 MHz, target 150 MHz | the stub path's stub-register to open-hit path (full runs 9 to 12) |
+| clk_host 113.58 to 124.24 MHz on three seeds of four, target 125 MHz | the register file's held address into its read data (full run 12; seed 4 reaches 131.03 MHz) |
 | Release 1.0 operational image has no core or host clock | nextpnr-ecp5 0.11 gives clocks that also drive block RAM, multiplier or PLL inputs only global networks 0 to 7 and skips the rest without a message (full runs 7 to 9); fixed since by a DCCA on the four small clocks, which relies on nextpnr routing its own buffers first, and `flow/routed_nets.py` fails any run where that changes |
-| Probe toggle 1.02 to 1.40 ns against 1.0 ns | placement of the phase detector; slice-cell regions stop the strict legaliser |
+| Probe toggle 1.15 to 1.89 ns against 1.0 ns | placement of the phase detector; slice-cell regions stop the strict legaliser (full run 12) |
 | Hold check's clock skew is structural only | the Trellis database has no delay for global-network pips, DCCA, ECLKSYNCB or CLKDIVF, so each is taken at nextpnr's 50 ps or zero (runs/hold-skew.md) |
 | Reference pin reaches its DCCA through general routing | pin A4 takes ten fabric pips (2.2 to 2.5 ns), and both PLLs take their reference through the global network instead of a dedicated input (runs/hold-skew.md) |
-| Some routes finish slowly | two seeds of full run 10 and seed 3 of full run 11 spent 20 minutes or more on their last 70 to 250 arcs and were stopped |
+| Some routes finish slowly | two seeds of full run 10 and seed 3 of full run 11 spent 20 minutes or more on their last 70 to 250 arcs and were stopped; all four seeds of full run 12 finished in 12 to 16 minutes |
 | Stub path out of context 194.59 to 201.86 MHz, target 200 MHz | routing in the road lookup, event descriptor and stub-to-open-hit paths after seventeen attempts (runs/ooc-stub.md) |
 | Fit unit out of context 186.64 to 201.29 MHz, target 200 MHz | ABC maps small cones deeper than written; with the new duplicate removal the unit reached only 179.99 to 186.46 MHz (runs/ooc-fit.md) |
 | Spy core side out of context 167.64 to 197.16 MHz, target 200 MHz | per-layer capture logic (runs/ooc-spy.md) |
@@ -276,6 +287,9 @@ receivers and framer had the faults that the changes since mend.
 | Cut event after a mid-run core reset relies on the reset flag | it closes in the core with no stubs and no bad lanes; only four reset offsets are tested |
 | Window written between a boundary and its trailers | the header is judged with the old value and the trailer with the new one, so a lane can be bad and still carry all its stubs, which the specification allows |
 | LATENCY lowered during a run | an event whose slot at the lower value falls inside the frame on the lanes, or has passed, is not framed and no counter counts it (doc/interface.rst, Where requests meet) |
+| The LATENCY-lowering case compares few tracks | its frames at LATENCY 338 and 503 are late and empty, so only the frames at 813 are compared (110 words), and the testbench accepts a frame or none for an event whose new slot falls inside a frame, so a design that framed it at its old slot would also pass |
+| Whole-frame check seen failing on one path | it has failed on a K27.7 inside a frame; a code error, a stray character and a frame still open at the end of a run are reported by the same check but were never planted |
+| First frame after phasing is checked in three cases only | only cases with `lead_frames` send lane frames in the lead periods; a lane within one link cycle of the boundary may take either state, a testbench margin rather than a figure of the specification; the replay stand-in fails these cases on grosser faults than the one they catch |
 | An off-time K28.1 with an invalid number sets sync_err | the more conservative reading of the specification; not tested separately |
 | Fault tests cover one instance each | the invalid symbol is of the D.x.7 kind only, the sync number error is tested on character 1 only (on character 2 an invalid symbol forms a false comma with the K28.5 after it), the second header on lane 8 at character 4 and mid-stub on lane 1 only, and the two-step LATENCY raise has no case |
 | Skew-window tests rest on two supports | the frame replay stand-in checks only that the testbench applies the scenario, and in skew_window_6 the lanes inside the window cover four layers, so stubs from lanes outside it would show only where they made roads fire |
