@@ -53,7 +53,7 @@ the four-state run, the crossing, routed-net, hold and floorplan script checks
 on small routed designs, the flow-settings check and the CI rows of the
 mutation check. CI runs it through `.ci/run`, which synthesizes the whole design and packs it with nextpnr-ecp5 (`make ci-synth`)
 at the same time. From a clean clone with an empty HOME, `.ci/run` passed in
-7.8 minutes at commit 2e279f2.
+7.1 minutes at commit 813633f.
 
 ## Other targets
 
