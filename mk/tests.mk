@@ -118,6 +118,11 @@ $(TESTS_BUILD)/top/top_tb.vvp: $(TESTS_TOP) $(TESTS_DUT)
 tests-top-icarus: $(TESTS_BUILD)/top/top_tb.vvp
 	vvp -n $< +case=$(TESTS_CASE) $(TESTS_TOP_ARGS)
 
+# one case on the design through the host port, its lines kept in a log and tagged with the case
+# $(1) case folder, $(2) log, $(3) tag
+TESTS_CASE_RUN = set -o pipefail; python3 tb/top/run_top.py $(TESTS_BUILD)/top/verilator/Vtop_tb +case=$(1) 2>&1 \
+  | grep --line-buffered -v '^- .*Verilog \$$finish' | tee $(2) | sed -u 's/^/$(3): /'
+
 # long cases and the reset and fault scenarios, outside CI
 tests-top-long: $(TESTS_BUILD)/top/verilator/top_tb
 	bash tb/top/long.sh $< $(TESTS_LONG_CASES)

@@ -18,8 +18,7 @@ config-writes-cases:
 # one case on the design through the host port, each line tagged with the case
 $(CONFIG_WRITES_RUNS): tests-config-writes-%: $(TESTS_BUILD)/top/verilator/Vtop_tb
 	@mkdir -p $(CONFIG_WRITES_OUT)
-	set -o pipefail; python3 tb/top/run_top.py $< +case=$(CONFIG_WRITES_DIR)/$* 2>&1 \
-	  | grep --line-buffered -v '^- .*Verilog \$$finish' | tee $(CONFIG_WRITES_OUT)/$*.log | sed -u 's/^/$*: /'
+	$(call TESTS_CASE_RUN,$(CONFIG_WRITES_DIR)/$*,$(CONFIG_WRITES_OUT)/$*.log,$*)
 
 # Every case but latency_lower against the frame replay stand-in, which replays the expected
 # frames and moves its slot with LATENCY, so each must pass. A scenario.txt with an unknown line

@@ -13,8 +13,7 @@ first-event-cases:
 # one case on the design through the host port, each line tagged with the case
 $(FIRST_EVENT_RUNS): tests-first-event-%: $(TESTS_BUILD)/top/verilator/Vtop_tb
 	@mkdir -p $(FIRST_EVENT_OUT)
-	set -o pipefail; python3 tb/top/run_top.py $< +case=$(FIRST_EVENT_DIR)/$* 2>&1 \
-	  | grep --line-buffered -v '^- .*Verilog \$$finish' | tee $(FIRST_EVENT_OUT)/$*.log | sed -u 's/^/$*: /'
+	$(call TESTS_CASE_RUN,$(FIRST_EVENT_DIR)/$*,$(FIRST_EVENT_OUT)/$*.log,$*)
 
 # The stand-in frames the event at the phasing boundary and marks no lane of the first event as
 # the skews ask, so every case must fail on it with the first-event check among the failures.

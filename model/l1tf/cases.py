@@ -580,15 +580,20 @@ def summary_rows(case):
     return rows
 
 
-def summary_table(rows):
-    """The rows of summary_rows as a reStructuredText table, ending with a newline."""
-    header = ("Event", "Stubs", "Fired", "Kept", "Combinations", "Fitted", "Passed", "Tracks", "Flags")
-    table = [header] + [tuple(str(v) for v in row) for row in rows]
+def simple_table(header, rows):
+    """A reStructuredText simple table of header and rows, ending with a newline."""
+    table = [tuple(header)] + [tuple(str(v) for v in row) for row in rows]
     widths = [max(len(row[i]) for row in table) for i in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
-    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(table[0], widths)).rstrip(), rule]
     lines += ["  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip() for row in table[1:]]
     return "\n".join(lines + [rule]) + "\n"
+
+
+def summary_table(rows):
+    """The rows of summary_rows as a reStructuredText table, ending with a newline."""
+    return simple_table(("Event", "Stubs", "Fired", "Kept", "Combinations", "Fitted", "Passed", "Tracks", "Flags"),
+                        rows)
 
 
 def write_readme(path, commit, built):

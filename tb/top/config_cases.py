@@ -33,9 +33,9 @@ def lane_state(skew, window):
 class ScenarioCase(cases.Case):
     """A case with a scenario.txt for the testbench: lane skews, timed writes, lanes of either state."""
 
-    def __init__(self, emulator, config, skewed):
+    def __init__(self, emulator, config, skewed, skews=SKEWS, lead_frames=False):
         super().__init__(emulator, config)
-        self.skewed = skewed
+        self.skewed, self.skews, self.lead_frames = skewed, skews, lead_frames
         self.writes, self.either = [], []
 
     def write_register(self, period, cycle, name, value):
@@ -74,9 +74,11 @@ class ScenarioCase(cases.Case):
     def write(self, folder):
         size = super().write(folder)
         lines = []
+        if self.lead_frames:
+            lines += ["# data lanes send empty frames in the lead periods", "lead_frames"]
         if self.skewed:
             lines += ["# lane skews in link cycles against the sync lane"]
-            lines += [f"skew {lane} {skew}" for lane, skew in enumerate(SKEWS)]
+            lines += [f"skew {lane} {skew}" for lane, skew in enumerate(self.skews)]
         if self.writes:
             lines += ["# register writes: period, link cycles after its boundary, register, value"] + self.writes
         if self.either:

@@ -26,23 +26,6 @@ CASE_PERIODS = 4
 LEAD_PERIODS = 3
 
 
-class PhasingCase(ScenarioCase):
-    """Nominal events at fixed lane skews whose data lanes also send frames in the lead periods."""
-
-    def __init__(self, emulator, skews):
-        super().__init__(emulator, Config(), True)
-        self.skews = skews
-
-    def write(self, folder):
-        size = cases.Case.write(self, folder)
-        lines = ["# data lanes send empty frames in the lead periods", "lead_frames",
-                 "# lane skews in link cycles against the sync lane"]
-        lines += [f"skew {lane} {skew}" for lane, skew in enumerate(self.skews)]
-        text = "\n".join(lines) + "\n"
-        (pathlib.Path(folder) / "scenario.txt").write_text(text)
-        return size + len(text)
-
-
 def arrangements(seed, count):
     """Shuffled skews, drawn so that every left lane is at +2 or +3 in exactly one arrangement."""
     rng = np.random.default_rng(seed)
@@ -69,7 +52,7 @@ def first_event_lanes(skews):
 
 def build(emulator, seed, skews, first_event):
     rng = np.random.default_rng(seed)
-    case = PhasingCase(emulator, skews)
+    case = ScenarioCase(emulator, Config(), True, skews=skews, lead_frames=True)
     for number in range(CASE_PERIODS):
         case.add_plain(first_event + number, cases.NOMINAL, rng)
     if any(formats.unpack_header(result.header)["bad_lanes"] for result in case.results):
@@ -78,15 +61,11 @@ def build(emulator, seed, skews, first_event):
 
 
 def skew_table(skews):
-    rows = [("Lane", "Layer", "Skew", "First event")]
+    rows = []
     for lane, skew in enumerate(skews):
         state = "bad" if skew <= -EDGE else "good" if skew >= EDGE else "either"
-        rows.append((str(lane), str(lane // 2), f"{skew:+d}", state))
-    widths = [max(len(row[i]) for row in rows) for i in range(4)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(v.ljust(w) for v, w in zip(rows[0], widths)).rstrip(), rule]
-    lines += ["  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip() for row in rows[1:]]
-    return "\n".join(lines + [rule]) + "\n"
+        rows.append((lane, lane // 2, f"{skew:+d}", state))
+    return cases.simple_table(("Lane", "Layer", "Skew", "First event"), rows)
 
 
 FOLDER_TEXT = """First event after phasing

@@ -401,24 +401,21 @@ module top_tb;
             index = count - idle_characters - lane_delay[lane];
             source_character = 9'h1BC;
             // The sync lane sends boundaries in the lead periods, so the counter is phased and
-            // past its first event, whose early lanes are bad, when the case starts.
-            if (idle_characters > 0 && lane == 12 && index < 0 && index >= -LEAD_PERIODS * PERIOD_CHARACTERS) begin
+            // past its first event, whose early lanes are bad, when the case starts. With
+            // lead_frames the data lanes send empty frames there too, each at its own skew.
+            if (idle_characters > 0 && index < 0 && index >= -LEAD_PERIODS * PERIOD_CHARACTERS) begin
                 period = -((-index - 1) / PERIOD_CHARACTERS) - 1;
                 position = index - period * PERIOD_CHARACTERS;
                 lead_number = lead_event(period);
-                if (position == 0)
-                    source_character = 9'h13C;
-                else if (position == 1)
-                    source_character = {1'b0, lead_number[15:8]};
-                else if (position == 2)
-                    source_character = {1'b0, lead_number[7:0]};
-            end
-            // send empty lane frames in the lead periods, at each lane's own skew
-            if (idle_characters > 0 && lead_frames && lane < 12 && index < 0 &&
-                index >= -LEAD_PERIODS * PERIOD_CHARACTERS) begin
-                period = -((-index - 1) / PERIOD_CHARACTERS) - 1;
-                position = index - period * PERIOD_CHARACTERS;
-                source_character = empty_frame_character(lead_event(period), position);
+                if (lane == 12) begin
+                    if (position == 0)
+                        source_character = 9'h13C;
+                    else if (position == 1)
+                        source_character = {1'b0, lead_number[15:8]};
+                    else if (position == 2)
+                        source_character = {1'b0, lead_number[7:0]};
+                end else if (lead_frames)
+                    source_character = empty_frame_character(lead_number, position);
             end
             if (idle_characters > 0 && index >= 0) begin
                 period = index / PERIOD_CHARACTERS;
