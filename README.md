@@ -53,7 +53,9 @@ the four-state run, the crossing, routed-net, hold and floorplan script checks
 on small routed designs, the flow-settings check and the CI rows of the
 mutation check. CI runs it through `.ci/run`, which synthesizes the whole design and packs it with nextpnr-ecp5 (`make ci-synth`)
 at the same time. From a clean clone with an empty HOME, `.ci/run` passed in
-7.1 minutes at commit 813633f.
+18.3 minutes at commit 83c4fce on a newly installed machine, with `make full`
+running beside it (7.1 minutes at commit 813633f on an otherwise idle
+machine).
 
 ## Other targets
 
@@ -89,7 +91,10 @@ in the tick of the left side, which the period counter now sends ahead so that
 the first event after phasing takes on-time headers on both sides. Full run 12
 (runs/full-12.md) is its full-size run, from a clean clone of commit 889a3ed,
 whose RTL, pin constraints, crossing rules and flow are those of this tree.
-Later commits change tests, documents and run records.
+Later commits change tests, documents and run records. Full run 13
+(runs/full-13.md), from a clean clone of commit 83c4fce on a newly installed
+machine, gave the same clock, hold, crossing and routing figures seed for seed
+and the same placement.
 
 Release 1.0 (commit a062dc0, full run 8) must not be loaded. nextpnr-ecp5's
 global router left clk_core and clk_host unrouted in its operational image, as
@@ -174,9 +179,9 @@ receivers and framer had the faults that the changes since mend.
   175.81 MHz (commit 68f8eb8, runs/ooc-flash.md); the SDRAM controller 138.47
   to 147.51 MHz against 133 (runs/ooc-spy.md).
 * Full-length runs at the top level: 10,000 nominal and 10,000 busy events
-  back to back match the model frame for frame, every frame in its slot at
-  LATENCY 813, LATE_FRAMES 0 (`make tests-top-full-length`, run E on commit
-  3d256b8, design 1.2, runs/full-length.md). The extra combination after a
+  back to back match the model frame for frame, every frame whole and in its
+  slot at LATENCY 813, LATE_FRAMES 0 (`make tests-top-full-length`, run F on
+  commit 83c4fce, design 1.2, runs/full-length.md). The extra combination after a
   capped event, which 96 busy events showed in release 1.0, is gone.
 * Every long case and the reset and fault scenarios pass, 24 of 24, with the
   whole-frame check (`make tests-top-long`, commit 3bd25aa). A lane that never finds an eye leaves every
@@ -260,9 +265,9 @@ receivers and framer had the faults that the changes since mend.
   Their causes were not found.
 * The netlist smoke test cannot run the reset scenarios, because forcing the
   register bus does not reach the netlist.
-* The full-length runs (run E) used the testbench from before the whole-frame
-  check, which the long runs, CI and the new cases use. The window sweeps of
-  the link bench were last run on design 1.1 (commit d981479).
+* The window sweeps of the link bench (SKEW_WINDOW 0 to 63 on three skew
+  sets) were last run on design 1.1 (commit d981479), and their script is not
+  in the tree; the top-level skew-window cases run in CI.
 
 ## Known issues
 

@@ -1,6 +1,6 @@
 # Full-length runs and netlist smoke test
 
-The full-length runs put 10,000 nominal and 10,000 busy events through the top-level testbench in Verilator and compare every frame with the model. The nominal events all match. In runs A and B, in the busy mix, about one event in a hundred left the design with one combination more than the model fitted, and some of those with one track more, so those busy runs failed. Run D, after the stub-path fix, matches every frame of both mixes. The netlist smoke test passes ci_short on the synthesized netlist and fails on a planted fault in the EBR contents, which the RTL runs cannot see.
+The full-length runs put 10,000 nominal and 10,000 busy events through the top-level testbench in Verilator and compare every frame with the model. The nominal events all match. In runs A and B, in the busy mix, about one event in a hundred left the design with one combination more than the model fitted, and some of those with one track more, so those busy runs failed. Run D, after the stub-path fix, matches every frame of both mixes, and so do runs E and F on design 1.2. The netlist smoke test passes ci_short on the synthesized netlist and fails on a planted fault in the EBR contents, which the RTL runs cannot see.
 
 ## Full-length runs
 
@@ -117,6 +117,22 @@ Run E was `make tests-top-full-length FULL_LENGTH_JOBS=3` in a clean clone of co
 
 Every frame matches the model again, with the same figures as run D: the first frame 813.02 link cycles after its boundary, LATE_FRAMES 0, ROAD_OVERFLOWS 23 and 9,319, COMBINATION_OVERFLOWS 16 and 1,309, efficiency 0.9420 nominal and 0.8496 busy. The planted copy with one flipped track word failed as it must (`bad events [20480]`).
 
+### Run F: design 1.2 with the whole-frame check
+
+Run F was `make tests-top-full-length FULL_LENGTH_JOBS=8` in a clean clone of commit 83c4fce, on a newly installed machine (Debian 13, Yosys 0.69, Verilator 5.046, nextpnr-ecp5 0.11.1). Its testbench checks that every frame on the track lanes is whole, K27.7 to K28.5, besides the checks of run E. It took 2,038 s in all: writing the cases, the planted copy, and 1,456 s for the eight chunks, eight at a time, beside full run 13.
+
+| Chunk | Events | Frames good / bad | Wall time, s | Result |
+| ----- | ------ | ----------------- | ------------ | ------ |
+| busy/00 to busy/03 | 4 × 2500 | 2504 / 0 each | 1,400 to 1,455 | pass |
+| nominal/00 to nominal/03 | 4 × 2500 | 2504 / 0 each | 1,380 to 1,415 | pass |
+
+Every frame of the 20,000 events matches the model, and every chunk passed "every frame on the track lanes is whole, K27.7 to K28.5", "no event is framed twice" and "no frame carries the late flag". The first frame starts 813.02 link cycles after its boundary, LATE_FRAMES is 0, ROAD_OVERFLOWS 23 and 9,319 and COMBINATION_OVERFLOWS 16 and 1,309, equal to the frames with the flag in the model, and the efficiency is 0.9420 nominal and 0.8496 busy. The planted copy with one flipped track word failed as it must:
+
+```
+full_length: planted fault caught: 1 checks failed, bad events [20480]
+full_length: every frame of every chunk matches the model
+```
+
 ## Netlist smoke test
 
 tb/top/netlist_smoke.sh synthesizes the design as `make synth` does, with PHY_RESET_CYCLES set to 250 by `chparam` because the testbench shortens the PHY reset that way, and runs ci_short on the netlist through the RGMII pins. The cells and their models are listed in tb/top/README.rst. `make netlist-smoke` on a clone of commit d122bc1 (with the new files copied in) passed in 2,821 s. Its netlist has these cells:
@@ -176,4 +192,4 @@ netlist_planted: caught, event 256 word 0: got 01000800000e0a80, expected 010008
 * Only ci_short was run on the netlist. The reset scenarios force the register bus, which the wrapper cannot pass into the netlist.
 * The DP16KD model's modes other than 36-bit pseudo dual port, and its collision behaviour, were not run.
 * In runs A and B the rates leave out the events whose frames differ, so their busy efficiency is that of the events that match.
-* Run D ran on commit 0e4595c, not on d981479. Run E ran on design 1.2 with the testbench of 3d256b8, before the check that every frame on the track lanes is whole.
+* Run D ran on commit 0e4595c, not on d981479. Run E ran on design 1.2 with the testbench of 3d256b8, before the check that every frame on the track lanes is whole; run F, on 83c4fce, has that check.
