@@ -184,7 +184,8 @@ receivers and framer had the faults that the changes since mend.
   commit 83c4fce, design 1.2, runs/full-length.md). The extra combination after a
   capped event, which 96 busy events showed in release 1.0, is gone.
 * Every long case and the reset and fault scenarios pass, 24 of 24, with the
-  whole-frame check (`make tests-top-long`, commit 3bd25aa). A lane that never finds an eye leaves every
+  whole-frame check (`make tests-top-long`, commit 3bd25aa, and again in a
+  clean clone of 83c4fce in 2,729 s). A lane that never finds an eye leaves every
   other lane aligned within the stated 558 µs start-up bound, and two lanes of
   different layers, or every lane of the right side, come back within the
   stated 1,111 µs retrain bound while the others keep running (DR-10, DR-11).
