@@ -20,6 +20,17 @@ $(CONFIG_WRITES_RUNS): tests-config-writes-%: $(TESTS_BUILD)/top/verilator/Vtop_
 	@mkdir -p $(CONFIG_WRITES_OUT)
 	$(call TESTS_CASE_RUN,$(CONFIG_WRITES_DIR)/$*,$(CONFIG_WRITES_OUT)/$*.log,$*)
 
+# Shell lines of tests-config-writes-replay for a case that must fail on the stand-in with a line
+# that matches a pattern, counted in passed or failed: $(1) case folder, $(2) log name,
+# $(3) pattern, $(4) what must be caught
+CONFIG_WRITES_MUST_FAIL = log=$(CONFIG_WRITES_OUT)/replay_$(2).log; \
+	$< +verilator+quiet +case=$(1) +tolerance=2 +idle=2 > $$log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q '$(3)' $$log; then \
+	  echo "  ok    $(4) caught: $$(grep -m1 '$(3)' $$log | sed 's/^ *[0-9]* //')"; passed=$$((passed + 1)); \
+	else \
+	  echo "  FAIL  $(4) was not caught, see $$log"; failed=$$((failed + 1)); \
+	fi;
+
 # Every case but latency_lower against the frame replay stand-in, which replays the expected
 # frames and moves its slot with LATENCY, so each must pass. A scenario.txt with an unknown line
 # must fail, and so must a late frame that keeps its tracks, the cut frame of latency_lower and a
@@ -36,32 +47,14 @@ tests-config-writes-replay: $(TESTS_BUILD)/top/replay/Vtop_tb
 	done; \
 	cp $(CONFIG_WRITES_DIR)/latency_pause/*.txt $(CONFIG_WRITES_OUT)/bad_scenario/; \
 	echo "pause 5 300 LATENCY 1000" >> $(CONFIG_WRITES_OUT)/bad_scenario/scenario.txt; \
-	$< +verilator+quiet +case=$(CONFIG_WRITES_OUT)/bad_scenario +tolerance=2 +idle=2 > $(CONFIG_WRITES_OUT)/replay_bad_scenario.log 2>&1; \
-	if [ $$? -ne 0 ] && grep -q 'unparsable line in scenario.txt' $(CONFIG_WRITES_OUT)/replay_bad_scenario.log; then \
-	  echo "  ok    unknown line in scenario.txt caught"; passed=$$((passed + 1)); \
-	else \
-	  echo "  FAIL  an unknown line in scenario.txt was not caught"; failed=$$((failed + 1)); \
-	fi; \
+	$(call CONFIG_WRITES_MUST_FAIL,$(CONFIG_WRITES_OUT)/bad_scenario,bad_scenario,unparsable line in scenario.txt,an unknown line in scenario.txt) \
 	python3 tb/top/config_cases.py --plant-late $(CONFIG_WRITES_DIR)/latency_raise $(CONFIG_WRITES_OUT)/late_tracks > /dev/null \
-	  && ! $< +verilator+quiet +case=$(CONFIG_WRITES_OUT)/late_tracks +tolerance=2 +idle=2 > $(CONFIG_WRITES_OUT)/replay_late_tracks.log 2>&1; \
-	if [ $$? -eq 0 ] && grep -q 'late frame is not empty' $(CONFIG_WRITES_OUT)/replay_late_tracks.log; then \
-	  echo "  ok    late frame with tracks caught: $$(grep -m1 'late frame is not empty' $(CONFIG_WRITES_OUT)/replay_late_tracks.log | sed 's/^ *[0-9]* //')"; passed=$$((passed + 1)); \
-	else \
-	  echo "  FAIL  a late frame with tracks was not caught"; failed=$$((failed + 1)); \
-	fi; \
-	! $< +verilator+quiet +case=$(CONFIG_WRITES_DIR)/latency_lower +tolerance=2 +idle=2 > $(CONFIG_WRITES_OUT)/replay_latency_lower.log 2>&1; \
-	if [ $$? -eq 0 ] && grep -q 'cuts the frame of event' $(CONFIG_WRITES_OUT)/replay_latency_lower.log; then \
-	  echo "  ok    cut frame caught: $$(grep -m1 'cuts the frame of event' $(CONFIG_WRITES_OUT)/replay_latency_lower.log | sed 's/^ *[0-9]* //')"; passed=$$((passed + 1)); \
-	else \
-	  echo "  FAIL  the cut frame of latency_lower on the stand-in was not caught"; failed=$$((failed + 1)); \
-	fi; \
+	  || { echo "  FAIL  the late frame with tracks could not be planted"; failed=$$((failed + 1)); }; \
+	$(call CONFIG_WRITES_MUST_FAIL,$(CONFIG_WRITES_OUT)/late_tracks,late_tracks,late frame is not empty,a late frame with tracks) \
+	$(call CONFIG_WRITES_MUST_FAIL,$(CONFIG_WRITES_DIR)/latency_lower,latency_lower,cuts the frame of event,the cut frame of latency_lower) \
 	python3 tb/top/config_cases.py --plant-no-trailer $(CONFIG_WRITES_DIR)/latency_pause $(CONFIG_WRITES_OUT)/no_trailer > /dev/null \
-	  && ! $< +verilator+quiet +case=$(CONFIG_WRITES_OUT)/no_trailer +tolerance=2 +idle=2 > $(CONFIG_WRITES_OUT)/replay_no_trailer.log 2>&1; \
-	if [ $$? -eq 0 ] && grep -q 'header says' $(CONFIG_WRITES_OUT)/replay_no_trailer.log; then \
-	  echo "  ok    frame without trailer caught: $$(grep -m1 'header says' $(CONFIG_WRITES_OUT)/replay_no_trailer.log | sed 's/^ *[0-9]* //')"; passed=$$((passed + 1)); \
-	else \
-	  echo "  FAIL  a frame without its trailer was not caught"; failed=$$((failed + 1)); \
-	fi; \
+	  || { echo "  FAIL  the frame without its trailer could not be planted"; failed=$$((failed + 1)); }; \
+	$(call CONFIG_WRITES_MUST_FAIL,$(CONFIG_WRITES_OUT)/no_trailer,no_trailer,header says,a frame without its trailer) \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # in CI: seven design runs of 35 to 40 s each, 1.3 minutes with make -j4

@@ -43,10 +43,16 @@ def arrangements(seed, count):
     raise RuntimeError(f"no {count} arrangements found from seed {seed}")
 
 
+def first_event_state(skew):
+    """A lane's state in the first event after phasing: its header came before the boundary, after
+    it, or too near it to tell."""
+    return "bad" if skew <= -EDGE else "good" if skew >= EDGE else "either"
+
+
 def first_event_lanes(skews):
     """Lanes that must be bad and lanes that must be good in the first event after phasing."""
-    early = sum(1 << lane for lane, skew in enumerate(skews) if skew <= -EDGE)
-    on_time = sum(1 << lane for lane, skew in enumerate(skews) if skew >= EDGE)
+    early = sum(1 << lane for lane, skew in enumerate(skews) if first_event_state(skew) == "bad")
+    on_time = sum(1 << lane for lane, skew in enumerate(skews) if first_event_state(skew) == "good")
     return early, on_time
 
 
@@ -61,10 +67,7 @@ def build(emulator, seed, skews, first_event):
 
 
 def skew_table(skews):
-    rows = []
-    for lane, skew in enumerate(skews):
-        state = "bad" if skew <= -EDGE else "good" if skew >= EDGE else "either"
-        rows.append((lane, lane // 2, f"{skew:+d}", state))
+    rows = [(lane, lane // 2, f"{skew:+d}", first_event_state(skew)) for lane, skew in enumerate(skews)]
     return cases.simple_table(("Lane", "Layer", "Skew", "First event"), rows)
 
 
