@@ -128,8 +128,8 @@ Control and configuration
 Address   Name             Type  Reset       Content
 ========  ===============  ====  ==========  ==================================================
 0x000000  ID               RO    0x4C315446
-0x000004  VERSION          RO    0x80000102  bits 15:8 major and 7:0 minor design version
-                                             (1.1), bit 31 set in the operational image
+0x000004  VERSION          RO    0x80000102  bits 15:8 major and 7:0 minor design version,
+                                             bit 31 set in the operational image
                                              (0x00000102 in the fallback)
 0x000008  CONTROL          W                 self-clearing: bit 0 RUN_START, bit 1 REPHASE,
                                              bit 2 CLEAR_COUNTERS, bit 3 CORE_RESET, bit 4

@@ -85,10 +85,7 @@ the board.
 ## Status
 
 Figures below name the commit and run that made them. The current design is
-version 1.2 (VERSION 0x80000102). It differs from version 1.1 in the framer,
-which sends every started frame whole when LATENCY is lowered during it, and
-in the tick of the left side, which the period counter now sends ahead so that
-the first event after phasing takes on-time headers on both sides. Full run 12
+version 1.2 (VERSION 0x80000102, and 0x00000102 in the fallback). Full run 12
 (runs/full-12.md) is its full-size run, from a clean clone of commit 889a3ed,
 whose RTL, pin constraints, crossing rules and flow are those of this tree.
 Later commits change tests, documents and run records. Full run 13
@@ -139,11 +136,9 @@ receivers and framer had the faults that the changes since mend.
   code error inside a stub ends the lane's stubs before it; a code error in
   the sync lane's event number sets sync_err; every SKEW_WINDOW from 0 to 63
   works, written at configuration or while phased, with each event closed once
-  by every layer; a LATENCY write never frames an event twice; VERSION reads
-  0x80000101, and 0x00000101 in the fallback (0x80000102 and 0x00000102 in
-  design 1.2). The link testbench adds a second header in the middle of a
-  stub and a boundary with another event number, each failing on a planted
-  fault.
+  by every layer; a LATENCY write never frames an event twice. The link
+  testbench adds a second header in the middle of a stub and a boundary with
+  another event number, each failing on a planted fault.
 * Design 1.2 sends every frame that has started on the track lanes whole when
   LATENCY is lowered during it, and takes on-time headers on the left side in
   the first event after phasing. Each has a top-level test that failed on
