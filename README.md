@@ -53,8 +53,8 @@ the four-state run, the crossing, routed-net, hold and floorplan script checks
 on small routed designs, the flow-settings check and the CI rows of the
 mutation check. CI runs it through `.ci/run`, which synthesizes the whole design and packs it with nextpnr-ecp5 (`make ci-synth`)
 at the same time. From a clean clone with an empty HOME, `.ci/run` passed in
-18.1 minutes at commit 704ea2c on a newly installed machine with nothing else
-running, and in 18.3 minutes at commit 83c4fce with `make full` beside it (7.1
+18.1 minutes at commit 565847c (and at 704ea2c) on a newly installed machine
+with nothing else running, and in 18.3 minutes at commit 83c4fce with `make full` beside it (7.1
 minutes at commit 813633f on the earlier machine).
 
 ## Other targets
